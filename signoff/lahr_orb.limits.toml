@@ -1,0 +1,84 @@
+# Lahr-ORB sign-off limits, from the specification's targets
+kind = "block"
+kit = "asap7"
+cells = 100000                     # ceiling: twice the 50,000-cell estimate
+
+[limits]
+ir_drop_pct = 3                    # static drop per rail
+
+[routing]
+top_layer = "M7"                   # signals on M1 to M7
+top_supply_layer = "M9"            # M8 and M9 carry power only
+
+[power]
+macro_mw = { fakeregfile_128x64 = 2.5, fakeregfile_64x64 = 2.5, fakeregfile_32x46 = 2.5 }
+
+# Clocks. Scan shift drives every clock port at 100 MHz.
+[[timing.clock]]
+name = ["clk", "apb_clk", "tdr_tck"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "mbist"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["apb_clk"]
+modes = ["func", "mbist"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["tdr_tck"]
+modes = ["func", "mbist"]
+period_ns = 20.0
+uncertainty_ns = [0.008, 0.028]
+
+# Port budgets, against the mean clock arrival at the registers
+[[timing.port]]
+name = ["mesh_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = ["link_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.423]
+output_ns = [0.0, 0.423]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["tdr_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Throughput and memory test
+[[goal]]
+figure = "bench_slots_per_cycle"
+min = 0.95
+
+[[goal]]
+figure = "bench_bist_cycles"
+max = 40000
