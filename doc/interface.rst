@@ -184,7 +184,8 @@ block never relies on valid staying high.
 A ready bit is high only if the block can take one more message of that kind
 whatever it takes in the same cycle. It is low
 
-* while the core is in reset, from the first cycle of the reset on,
+* while the core logic is in reset, from the first cycle in which it sees the
+  synchronized reset (see `Resets`_),
 * for 8 cycles after the core reset ends (the memories settle after the memory
   test select changes),
 * from the start of a memory test run until the next core reset,
@@ -510,9 +511,11 @@ until it sees ``start`` low before it takes a rise, so a reset never starts a
 run, and neither does a segment reset, which clears ``start``.
 
 A run takes under 1,400 core cycles. From its start to the next core reset the
-block takes no traffic and sends no slots; the memories' contents are lost, so
-a core reset must follow before traffic. A run started while traffic is in
-flight still runs, and that traffic is lost.
+block takes no traffic. Slots that were already chosen when the run started
+still leave, and an io data slot still follows its header; after that no slot
+is sent until the next core reset. The memories' contents are lost, so a core
+reset must follow before traffic. A run started while traffic is in flight
+still runs, and the traffic that had not left is lost.
 
 Resets
 ------
@@ -536,7 +539,9 @@ reset. In scan test (``test_mode`` high) the two synchronizing stages are bypass
        and every message in the block is lost. Mesh ready bits fall in the
        first cycle of the reset and rise again at the earliest 8 cycles after
        it ends. ``link_slot_valid`` is 0 and ``link_credit_init`` is 1 through
-       the reset. ``CONTROL`` returns to 3 and the counters to 0. A memory test
+       the reset. An io request whose header slot has left may lose its data
+       slot, and the link layer discards such a header once it sees
+       ``link_credit_init`` high. ``CONTROL`` returns to 3 and the counters to 0. A memory test
        run stops, ``done`` falls and the fail bits clear. APB accesses to
        core-side registers end with ``apb_slverr`` while it lasts, and
        ``STATUS`` bit 0 is 1.

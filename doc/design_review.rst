@@ -1,0 +1,182 @@
+Lahr-ORB design review
+======================
+
+The plan was reviewed by working concrete cases through it and recomputing
+its budgets, and each fault below was shown with its failing case. Rows R1 to
+R14 come from the first review of the plan and S1 to S6 from the second.
+The specification carries every fix. A row names the bench run (by its
+plusargs), the model or the run record that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A posted write is compared in the cycle in which the matching cache
+       request's entry is freed. Its wait names an index whose pulse has just
+       passed, so it waits for the next owner of that index and deadlocks if
+       that owner wants the same line. The same holds the other way round.
+     - serious
+     - An entry freed in the compare cycle is left out of that compare. A
+       match on the other side's port register still counts.
+     - ``models/orb_pipeline.m``, ``+test=conflict``
+   * - R2
+     - After the core reset that follows a memory test, the credit counters
+       are zero while the link layer still counts its credits as held by the
+       block, so nothing is ever sent again.
+     - serious
+     - ``link_credit_init`` is high through the core reset. The link layer
+       drops its record while it is high and returns its whole allowance
+       after it falls.
+     - ``+test=credits``, ``+test=reset_core``, ``+test=bist``
+   * - R3
+     - March elements run back to back, so the last write of one element and
+       the first read of the next meet on one line at one edge, and good
+       macros fail.
+     - serious
+     - One idle cycle after each element. The macro model stops the test on
+       a read and write of one line at one edge.
+     - ``+test=bist``, ``+test=bist_faults``
+   * - R4
+     - A second run reads the first run's done, still held in the
+       synchronizer, together with cleared fail bits, and reports a false
+       pass.
+     - serious
+     - Done belongs to the run started by the latest rise of start and falls
+       with start. Fail bits are captured only with the synchronized done.
+       This replaced the run toggle when S2 was fixed.
+     - ``+test=bist``, ``+test=bist_faults``
+   * - R5
+     - A non-posted request that records a posted count stalls without credit
+       while more posted writes pass it than the counter can hold, and then
+       never leaves.
+     - serious
+     - The request stores the index of the youngest older posted write, and
+       that write's choice pulse clears the wait.
+     - ``models/orb_messages.m``, ``+test=ordering``
+   * - R6
+     - A reset falls between edges while valid and ready are high. The mesh
+       stop counts a transfer that the block then drops. The same holds for
+       ``apb_ready``.
+     - serious
+     - Every ready is gated by its domain's reset. After S5 the gate uses the
+       synchronously asserted reset.
+     - ``+test=reset_core``, ``+test=reset_apb``
+   * - R7
+     - A short core reset during an APB write clears the acknowledge while
+       the APB side still holds the request, so the core serves the access
+       twice.
+     - serious
+     - After its reset each side waits for the other side's signal low, and
+       the core-in-reset flag ends the pending access with ``apb_slverr``.
+     - ``+test=apb``
+   * - R8
+     - With the cell area still unknown, a 52% outline can be as narrow as
+       270 um, and a row of 20 macros with 12 um channels (285 um) does not
+       fit.
+     - serious
+     - Channels are sized from the outline, planned at 8 um and never under
+       6 um. The fit is checked before the outline is frozen.
+     - trial-synthesis run record
+   * - R9
+     - With 2.5 mW added to Liberty power that charges 1.345 pJ per clock
+       edge, an ungated macro counts about 8 mW, and the row draws about
+       three times the planned current.
+     - serious
+     - Each wrapper gates ``wclk`` and ``rclk`` with its enables, and the grid
+       over the row is sized for Liberty power plus 2.5 mW.
+     - floorplan run record, sign-off ir
+   * - R10
+     - Setting the table depth to come nearest 50,000 cells could pick a
+       depth for its size alone.
+     - not accepted as stated
+     - The requirements make the depth the sizing choice, and every entry
+       serves the function. The workload must still reach 0.95 slots per
+       cycle at the chosen depth.
+     - ``+test=workload``, trial-synthesis run record
+   * - R11
+     - The table's cells (about 2,100 um2) do not fit in the band over the
+       header and cache pairs alone (about 1,225 um2).
+     - minor
+     - The table spreads over those pairs and lanes 0 to 3, and the compare
+       budget includes 100 ps of wire.
+     - placement run record
+   * - R12
+     - Holding ``scan_en`` at 1 in the flow stops the timer at the clock gates,
+       so shift paths behind them are left unrepaired.
+     - minor
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free, and only
+       the sign-off modes hold them.
+     - sign-off slack in ``shift`` mode (hold)
+   * - R13
+     - A start detector that resets to 0 sees start still at 1 after the core
+       reset that follows a run, and starts another run.
+     - minor
+     - After a core reset the core must see start low before it takes a
+       rise.
+     - ``+test=bist``
+   * - R14
+     - A macro clock advance of 60 ps set at SS shrinks to about 36 ps at FF,
+       where hold into the macros is judged.
+     - minor
+     - The advance is set at FF.
+     - sign-off slack at FF (hold), per-macro slack table
+   * - S1
+     - The device asks for line A. The mesh sends GO-E for A and then a snoop
+       to A. The response channel has no credit, so the snoop leaves first,
+       the device answers invalid and the host gives A to a second owner.
+     - serious
+     - Each cache request waits for the youngest response transferred before
+       it or in the same cycle, cleared by that response's choice pulse.
+     - ``models/orb_messages.m``, ``models/orb_pipeline.m``,
+       ``+test=go_order``
+   * - S2
+     - With start left at 1 after a run and a core reset, a segment reset
+       clears the start toggle, the core sees a change, and a run starts in
+       live traffic.
+     - serious
+     - Start is a level. Only a rise seen by the core starts a run, and a
+       fall only clears done.
+     - ``+test=reset_tdr``
+   * - S3
+     - The mesh stop decides from last cycle's ready. A non-posted request
+       loaded for the next cycle finds its ready low and, held on the port,
+       blocks every posted write behind it.
+     - serious
+     - None in the block. The interface lets the mesh stop withdraw or change
+       a request that was not taken, so it replaces the stalled request by a
+       posted write.
+     - ``+test=ordering``
+   * - S4
+     - The write of one address goes in at the edge that reads the next, so a
+       coupling fault in which a rising write of one line sets a bit of the
+       next line is never seen.
+     - serious
+     - Read-then-write elements take two cycles per address, and the next
+       address is read only after the write. A run stays under 1,400
+       cycles.
+     - ``+test=bist_faults``
+   * - S5
+     - An asynchronously asserted reset changes ready inside the mesh stop's
+       setup window and reaches synchronous reset inputs at different edges,
+       so a partly cleared slot can leave with valid high.
+     - serious
+     - Each reset synchronizer is followed by two plain flops in its domain,
+       whose output drives the synchronous resets and the ready gates.
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_tdr``,
+       four-state reset check, sign-off crossings
+   * - S6
+     - The memory test select is held constant in every mode, so its switch
+       is never timed. At a run start the first write can reach a macro
+       before the select has, and a good macro fails.
+     - serious
+     - An 8-cycle settle counter keeps every macro enable low after the
+       select changes. The flow's constraints time the select path as an
+       8-cycle multicycle, and an assertion checks the enables.
+     - assertion in ``orb_mbist`` during ``+test=bist`` and
+       ``+test=reset_core``, trial-synthesis run record (select path timing)

@@ -1,0 +1,896 @@
+Lahr-ORB specification
+======================
+
+Lahr-ORB is the outbound ordering bridge of one x16 CXL port. It takes MMIO
+and coherent host-to-device traffic from the mesh stop, keeps the order that
+PCIe and the conflict rule ask for, and hands it to the link layer as one
+64-byte slot per core cycle. That is 68 GB/s against the port's 64 GB/s, so
+the block has a little headroom and must sustain at least 0.95 slots per
+cycle on a mixed workload. It is one flat block (``lahr_orb``) in ASAP7 with
+about 50,000 standard cells and 20 two-port register-file macros, clocked at
+1.0625 GHz (941 ps), with memory BIST and full scan.
+
+What the neighbours see at the ports and registers is given in the Lahr-ORB
+interface page. This page explains how the block produces it. Sizes and
+timing figures here are estimates until the trial-synthesis and floorplan run
+records give measured ones, and any figure that rests on the macros'
+typical-only views is marked as an estimate.
+
+Data flow
+---------
+
+Four mesh channels enter on the north edge. An io request (128-bit header,
+optional 512-bit payload) is decoded into one of three classes, posted,
+non-posted and completion. Each class is a FIFO of lines in the io store,
+which is split into fixed rings: posted in lines 0 to 63, non-posted in 64 to
+95 and completions in 96 to 127. Cache requests, responses and data each
+have their own FIFO in their own store.
+
+Posted writes and cache requests also enter the conflict table, which holds
+the 64-byte line of every posted write and every cache request in the block.
+A new request that matches an older one of the other kind is held until that
+older one has left. Non-posted requests and completions wait for the youngest
+posted write that arrived before them, and a cache request waits for the
+youngest cache response that arrived before it or with it.
+
+The arbiter picks one message per cycle, round robin over the six channels,
+from those whose channel holds a link credit and whose head is not held. It
+reads the message from its store and loads the 512-bit slot register, which
+drives ``link_slot_data`` and ``link_slot_sideband`` on the south edge. Credits
+come back from the link layer on ``link_credit_return``. Everything after the
+arbiter is in order, so the order in which messages are chosen is the order
+on the link.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - module
+     - job
+   * - ``lahr_orb``
+     - top level, wiring only
+   * - ``orb_io_ingress``
+     - io port register, class decode, three class queues over the io
+       stores, the io ordering waits
+   * - ``orb_cache_ingress``
+     - port registers and FIFOs for cache requests, responses and data
+   * - ``orb_conflict_table``
+     - the two-sided line table with its compare, hold and release, and the
+       GO waits of the request side
+   * - ``orb_arbiter``
+     - eligibility, credit counters, slot choice, read addressing, slot
+       assembly and the slot register
+   * - ``orb_apb_regs``
+     - APB registers and the handshake to the core
+   * - ``orb_mbist``
+     - March C- sequencer, memory test select, settle counter and one collar
+       per macro
+   * - ``orb_tdr``
+     - the register segment on ``tdr_tck``
+   * - ``orb_sram_2p``
+     - wrapper of one two-port macro, with the memory test multiplexer and
+       the two clock gates
+   * - ``orb_clock_gate``, ``orb_sync``, ``orb_reset_sync``
+     - wrappers of the ICG cell, a two-flop synchronizer and a reset
+       synchronizer
+
+The macros are all two-port, with separate read and write ports on one clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macro
+     - count
+     - contents
+   * - io payload
+     - ``fakeregfile_128x64``
+     - 8
+     - 128 lines of 512 bits, lane *k* in macro *k*
+   * - io header
+     - ``fakeregfile_128x64``
+     - 2
+     - 128 lines of 128 bits, same index as the payload line
+   * - cache data
+     - ``fakeregfile_64x64``
+     - 8
+     - 64 lines of 512 bits, lane *k* in macro *k*
+   * - cache request
+     - ``fakeregfile_64x64``
+     - 1
+     - a ring of ``CONFLICT_ENTRIES`` lines of 64 bits
+   * - cache response
+     - ``fakeregfile_32x46``
+     - 1
+     - 32 lines, the response and its 14-bit sideband prefix
+
+A macro returns read data 218 ps after its read clock edge and needs 50 ps of
+setup and hold. These are typical-corner figures, and we derate them by 10%
+(240 ps and 55 ps) at every corner. The write mask is tied to all ones. No line
+is ever read at the edge that writes it. The simulation models return X and
+stop the test for such a read, which is how the bench catches any use of it.
+
+Pipeline
+--------
+
+A message moves one stage per cycle. Cycle 0 is the cycle whose ending edge
+captures the transfer into the port register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - cycle
+     - work
+   * - 0
+     - the port register captures the request
+   * - 1
+     - class decode, table compare and decision, waits recorded, table and
+       store written, queue tail moves
+   * - 2
+     - request at its queue head, arbiter chooses, read address, read
+       enable and lane select registered at the arbiter (west end of the
+       south band)
+   * - 3
+     - the read address travels to the macros, which sample it at the end of
+       the cycle
+   * - 4
+     - macro read data, lane multiplexer, the slot register loads
+   * - 5
+     - slot on ``link_slot_*``
+
+A message that meets no contention and no hold is on the link five cycles
+after its transfer, against the requirement of eight. An io request with data
+takes its header slot in one cycle and its data slot in the next. The arbiter
+issues the data slot in the cycle after it chose the header and chooses
+nothing else in that cycle. The header slot reads the two header macros and
+the data slot reads the eight payload macros.
+
+The store write happens at the end of cycle 1 and the earliest read of that
+line at the end of cycle 3, so a line is never read and written at one edge.
+
+Ordering
+--------
+
+The rules themselves are in the Lahr-ORB interface, Order at the link. We
+keep them with three kinds of wait, each of which names one older message and
+is cleared by a pulse from that message. None of them ever compares counts
+or polls a valid bit.
+
+io ordering wait
+~~~~~~~~~~~~~~~~
+
+The io ingress remembers the write-side table index of the youngest posted
+write it has accepted, and whether that write has been chosen yet. When it
+accepts a non-posted request or a completion while that write is still
+waiting to be chosen, the new request stores the index with a wait bit. A
+choice pulse in that same cycle counts as already chosen, and no wait is
+stored. The wait bit is cleared by the choice pulse of that posted write, and
+the request cannot be chosen while it is set. Posted writes leave in order, so once the
+youngest older one has been chosen all older ones have been too.
+
+A count of posted writes would not work here, because posted writes may pass
+a stalled request without limit and any counter would wrap. The bench's
+ordering run passes 200 posted writes by a stalled non-posted request to
+show this.
+
+Conflict table
+~~~~~~~~~~~~~~
+
+The table has ``CONFLICT_ENTRIES`` entries on each side. The write side holds
+the line (address bits 51:6) of every posted write in the block and the
+request side the line of every cache request. Both sides are rings in arrival
+order, because each side leaves in order. A posted write is accepted only
+with a free write-side entry and a cache request only with a free
+request-side entry, so the table also bounds the outstanding posted writes
+and keeps the cache request ring (which has the same index as the table)
+inside its 64-line macro.
+
+In cycle 1 the new request is compared against every valid entry of the
+other side and against the other side's port register. A match holds it
+behind the youngest matching older entry, whose index it stores with a wait
+bit. Holding it behind the youngest is enough, because the other side leaves
+in order. The new entry is written at the end of cycle 1, so a conflicting
+request compared in the next cycle sees it.
+
+An entry is freed in the cycle in which its last slot is loaded into the
+slot register (cycle 4 of a single-slot message, cycle 5 of an io request
+with data). The free pulse clears every wait bit that names that index, at
+the end of that cycle. Three details decide whether this is correct.
+
+1. Freed-entry window. An entry whose free pulse fires in a compare cycle is
+   left out of that compare. It has left by the time the new request is
+   stored, and a wait stored on it would never be cleared by this pulse.
+2. Same-cycle arrival. A posted write and a cache request transferred in the
+   same cycle meet in each other's port register. The posted write is the
+   older. The cache request waits on the index that the posted write takes,
+   and the posted write ignores the cache request. A match against the other
+   side's port register always counts, even when that request takes an index
+   that is freed in the same cycle.
+3. Index reuse. A freed index can be taken again in the cycle in which it is
+   freed. A pulse clears the waits that were stored before it, never one
+   stored in the same cycle, so a wait on the new owner of an index survives
+   the old owner's pulse. This is also why a wait is cleared by the pulse and
+   never by reading the entry's valid bit. A valid bit would turn a reused
+   index into a false dependency, and into a deadlock when the new owner
+   waits on the held request.
+
+For index reuse to happen at all, a side's ready counts an entry as free as
+soon as the arbiter has issued its last slot, because its free pulse then
+fires no later than the cycle in which a newly accepted request is stored.
+The conflict run of the bench relies on this to reach the reuse case.
+
+GO wait
+~~~~~~~
+
+CXL.cache lets the host assume that a snoop never passes an earlier GO
+response for the same line, and responses carry no address. So every cache request records the
+cache response ring index (5 bits) of the youngest response transferred
+before it or in the same cycle, if that response has not been chosen yet. The
+wait lives in the request's table entry and is cleared by the choice pulse of
+that response, with the same pulse rules as the table. A cache request is
+eligible only when both its conflict wait and its GO wait are clear.
+
+Waits and pulses
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 36 26
+
+   * - wait
+     - kept by
+     - names
+     - cleared by
+   * - io ordering
+     - non-posted request or completion
+     - write-side index of the youngest earlier posted write not yet chosen
+     - that write's choice pulse
+   * - conflict, write side
+     - posted write entry
+     - request-side index of the youngest older matching cache request
+     - that entry's free pulse
+   * - conflict, request side
+     - cache request entry
+     - write-side index of the youngest older matching posted write
+     - that entry's free pulse
+   * - GO
+     - cache request entry
+     - response ring index of the youngest response transferred before it or
+       with it, not yet chosen
+     - that response's choice pulse
+
+Every wait names a message that is older than its holder, and age is a total
+order, so the waits never form a cycle. The freed-entry window and index
+reuse are exactly the two places where a careless implementation would name
+a younger message.
+
+Worked example
+~~~~~~~~~~~~~~
+
+To keep indices small we take two entries a side, as the models do. Lines A
+and B are 64-byte lines, all credits are available, and every cycle number
+is a core cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - events
+   * - 10
+     - Cache request Q1 (line A) is transferred.
+   * - 11
+     - Q1 is compared, finds nothing and is stored in request entry 0. Cache
+       request Q2 (line B) and posted write P1 (line A, with data) are
+       transferred.
+   * - 12
+     - Q1 is chosen. P1 matches request entry 0, stores a wait on it and
+       takes write entry 0. Q2 is stored in request entry 1. Both request
+       entries are now valid, but Q1 has been chosen, so the cache request
+       ready stays high.
+   * - 13
+     - Posted write P2 (line A) and cache request Q3 (line A) are
+       transferred in the same cycle.
+   * - 14
+     - Q1's slot loads, so entry 0 is freed in this cycle. P2 leaves entry 0
+       out of its compare, ignores Q3 in the port register because P2 is the
+       older, and takes write entry 1 with no wait. Q3 matches P1 (write entry
+       0) and P2 (port register), waits on the younger, write index 1, and
+       takes request entry 0. At the end of the cycle the pulse clears P1's
+       wait and leaves Q3's new wait alone.
+   * - 15 to 18
+     - P1 is chosen in 15, its data slot goes in 16, and write entry 0 is
+       freed in 18.
+   * - 17 to 20
+     - P2 is chosen in 17, and write entry 1 is freed in 20, which clears
+       Q3's wait.
+   * - 21
+     - Q3 is chosen and reaches the link in cycle 24.
+
+The link order is Q1, P1, P2, Q3, as the conflict rule asks. Had P2 compared
+against entry 0 in cycle 14, it would have stored a wait on index 0, which Q3
+takes in that cycle, and P2 and Q3 would wait on each other. Had P1 polled the
+valid bit of entry 0 in cycle 15, it would have found Q3 there and waited on
+it, while Q3 waits on P2, which is behind P1 in the posted FIFO. Both are
+deadlocks.
+
+The GO wait works the same way. Suppose response G (GO-E for line A) is
+transferred in cycle 30 while the response channel has no credit, and
+snoop S (a cache request to line A) follows in cycle 31. S stores a GO wait on
+G's ring index. Whenever the response channel gets its credit and G is chosen,
+S may be chosen in the next cycle at the earliest, so the device sees the GO
+before the snoop.
+
+Models
+~~~~~~
+
+The rules above are model-checked before the RTL, at two entries a side, two
+lines and two responses. The message model (``models/orb_messages.m``) checks
+order, the conflict rule, the GO rule and deadlock one message at a time. The
+pipeline model (``models/orb_pipeline.m``) steps the table cycle by cycle,
+with same-cycle arrivals, the freed-entry window and index reuse. What they
+leave out is listed in the verification plan, their results go into the run
+records, and every counterexample becomes a bench test. No model result is
+recorded yet.
+
+Credits and the arbiter
+-----------------------
+
+Each of the six channels has an 8-bit credit counter, which is 0 after a core
+reset. A message uses one credit of its channel when it is chosen, whether
+it takes one slot or two. A return in cycle *t* passes through the credit
+port register and the counter and can be used by the arbiter in cycle *t* + 3
+at the latest. The link layer's allowance is at most 255 per channel, so the
+counter never overflows.
+
+``link_credit_init`` covers the core reset. It is high from the cycle in which
+the core logic enters reset until the first cycle after the credit port
+register leaves reset. Returns in that time are not counted, and the link
+layer drops its record of the block's credits and, once the signal falls,
+returns its whole allowance. A core reset alone therefore never strands
+credits.
+
+The arbiter is round robin over the six channels. It skips a channel that is
+empty, has no credit, or whose head is held by a wait. It takes a new choice
+every cycle except the one after an io header, which belongs to that
+request's data slot.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 941 ps
+     - core (queues, table, arbiter, memory test, core-side registers)
+   * - ``apb_clk``
+     - 10 ns
+     - APB registers
+   * - ``tdr_tck``
+     - 20 ns
+     - register segment
+
+The three clocks are asynchronous to each other. There are no generated or
+divided clocks. In scan shift every clock port is driven at 10 ns.
+
+Reset synchronizer
+~~~~~~~~~~~~~~~~~~
+
+Every domain has one ``orb_reset_sync`` (``u_core_reset``, ``u_apb_reset``,
+``u_tdr_reset``) on its active-low reset port. It has two synchronizer flops,
+which the port clears asynchronously and which release the reset through
+themselves, followed by two plain flops in the same domain. The output of the
+last plain flop is the domain's active-high ``reset``. Every flop of the
+domain uses it as a synchronous reset, and each ready output is its register
+ANDed with the inverse of ``reset``.
+
+Both the assertion and the release therefore happen at a clock edge of the
+domain. The logic enters reset at the second or third edge after the port
+falls, all at the same edge, and leaves it at the fourth or fifth edge after
+the port rises. A reset pulse shorter than a clock period is still caught,
+because the first two flops are cleared asynchronously. Note that the reset
+needs its clock running. A domain whose clock is stopped does not enter
+reset until the clock returns.
+
+The extra stages were added because an asynchronously asserted reset reached
+the ready outputs and thousands of synchronous reset inputs inside a setup
+window. The mesh stop's flops could then disagree on whether a transfer took
+place, and the slot register could be partly cleared while
+``link_slot_valid`` stayed high. With the plain flops, ready falls just after
+an edge, in the cycle whose ending edge clears the logic, so the neighbours
+sample a clean level.
+
+In scan test (``test_mode`` high) the two synchronizer flops are bypassed and
+the port drives the plain flops directly. No ASAP7 scan flop has an
+asynchronous reset, which is why everything behind the synchronizer uses a
+synchronous one.
+
+Each reset alone
+~~~~~~~~~~~~~~~~
+
+The outcomes at the ports are in the Lahr-ORB interface, Resets. Inside the
+block each reset works as follows.
+
+A core reset (``rst_n``) clears the queues, the table, every wait, the
+arbiter, the slot register and the credit counters, and all messages in the
+block are lost. The memory test select is cleared, the settle counter reloads
+8, and a run in progress stops. The start detector is disarmed until it sees
+the synchronized start bit low. The APB side sees the core-in-reset flag
+through its own reset synchronizer and ends any pending or new core-side
+access with ``apb_slverr``. After the reset, the core side serves nothing
+until it sees the APB side's request low, so an access that was pending is
+never served twice.
+
+An APB reset (``apb_rst_n``) returns the APB side to idle and holds
+``apb_ready`` low. The core side finishes the four-phase handshake in progress
+when it sees the request fall, and the APB side issues nothing new until it
+sees the acknowledge low. Traffic and the core-side registers are not
+touched.
+
+A segment reset (``tdr_rst_n``) clears the segment and its start bit. The core
+sees start fall and clears done. A fall never starts a run, and a run in
+progress finishes as usual. Traffic is not touched.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 30 38
+
+   * - from
+     - to
+     - signal
+     - scheme
+   * - ``rst_n``
+     - ``clk``
+     - core reset
+     - ``orb_reset_sync``
+   * - ``apb_rst_n``
+     - ``apb_clk``
+     - APB reset
+     - ``orb_reset_sync``
+   * - ``tdr_rst_n``
+     - ``tdr_tck``
+     - segment reset
+     - ``orb_reset_sync``
+   * - ``rst_n``
+     - ``apb_clk``
+     - core-in-reset flag
+     - ``orb_reset_sync`` in ``apb_clk`` inside ``orb_apb_regs``
+   * - ``apb_clk``
+     - ``clk``
+     - access request
+     - ``orb_sync``, four-phase handshake
+   * - ``apb_clk``
+     - ``clk``
+     - address, write data, strobes, write flag
+     - held steady while the request is high, used only after the
+       synchronized request
+   * - ``clk``
+     - ``apb_clk``
+     - acknowledge
+     - ``orb_sync``, four-phase handshake
+   * - ``clk``
+     - ``apb_clk``
+     - read data and error
+     - held steady while the acknowledge is high
+   * - ``tdr_tck``
+     - ``clk``
+     - ``start`` (a level)
+     - ``orb_sync`` inside ``orb_mbist``
+   * - ``clk``
+     - ``tdr_tck``
+     - ``done``
+     - ``orb_sync`` inside ``orb_tdr``
+   * - ``clk``
+     - ``tdr_tck``
+     - fail bits (20)
+     - steady whenever done is high, captured only with the synchronized done
+   * - port
+     - all
+     - ``scan_en``, ``test_mode``
+     - static in use, held by case analysis in the sign-off modes
+
+Memory test
+-----------
+
+One run, started from the segment, tests all 20 macros at once with March
+C- at the core clock. The sequence is w0, up (r0, w1), up (r1, w0), down (r0,
+w1), down (r1, w0), r0. A sequencer at the west end sends one command stream,
+which is registered again at each test pair, so no memory test net spans more
+than one pair in a cycle. The pairs run from west to east, pair 0 being the
+two header macros, pair 1 the cache request and response stores, and pair
+2 + *k* the io payload and cache data macros of lane *k*. Each collar skips
+addresses beyond its macro's depth, compares read data with the expected
+March value one cycle later and keeps a sticky fail bit. Fail bits are
+cleared when a run starts.
+
+Read and write without overlap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a read-then-write element, address *a* is read in one cycle and written in
+the next, and *a* + 1 is read only after that. The write of every address
+therefore completes before the next address is read, as March C- needs. An
+overlapped stream, reading *a* + 1 at the edge that writes *a*, would hide a
+coupling fault in which a 0-to-1 write of one line sets a bit of the next,
+because the next line would be read before the disturbing write landed. The
+bench plants exactly that fault.
+
+One idle cycle follows each element, so no element boundary ever has a read
+and a write of one line at the same edge, whichever way the address runs.
+
+Cycle count
+~~~~~~~~~~~
+
+The sequencer steps through 128 addresses for every macro, since the deepest
+macros have 128 lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - core cycles
+   * - start synchronization and edge detection
+     - 3 to 4
+   * - settle counter
+     - 8
+   * - w0 and the final r0, one cycle per address
+     - 2 x 128 = 256
+   * - four read-then-write elements, two cycles per address
+     - 4 x 2 x 128 = 1,024
+   * - one idle cycle after each of six elements
+     - 6
+   * - command stream through ten pairs, last read and compare
+     - about 13
+   * - total
+     - about 1,310
+
+That is under the 1,400 cycles given in the Lahr-ORB interface and far
+under the requirement of 40,000. The measured figure is the ``bist_cycles``
+line of the bench's memory test run.
+
+Start and done
+~~~~~~~~~~~~~~
+
+The segment's ``start`` bit is a level. The core synchronizes it, and only a
+rise seen by the core starts a run. After a core reset the start detector is
+disarmed until it sees start low, so a reset never starts a run even with
+start left at 1. A fall of start clears done, so a second run needs start
+written to 0 and then to 1.
+
+``done`` is a register that is high when the run started by the latest rise has
+finished and start is still high. At a new rise it stays low until that run
+has finished. The
+segment shows done only through its own synchronizer and captures the fail
+bits only while the synchronized done is high, and the fail bits are steady
+whenever done is high. A second run therefore never reads the first run's
+done or fail bits.
+
+Memory test select and the settle counter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One register in ``u_mbist``, ``mem_test_select``, drives the test multiplexer
+of all 20 wrappers, well over 1,000 loads along about 250 um. It changes at a
+run start (to 1) and at a core reset (to 0). Each change starts an 8-cycle
+settle counter, which also reloads 8 at every core reset. While the counter
+runs (``mem_settling`` high) no macro enable, test or functional, is asserted
+at any wrapper. The sequencer waits for the counter before its first command,
+and every mesh ready stays low.
+
+At a run start the functional pipeline may still hold messages that were
+chosen or accepted in the cycles before. Their store writes and reads are
+suppressed at the source (by ``bist_mode`` and ``mem_settling``), not only by
+the ready bits, so that nothing reaches a wrapper while its select may still
+be changing. An assertion in ``orb_mbist`` checks that no test or functional
+macro enable is high while the counter runs. The flow's constraints time the
+path from ``mem_test_select`` to the wrappers as a multicycle path of 8 cycles,
+so the net is buffered to settle within the counter's time.
+
+Traffic during a run
+~~~~~~~~~~~~~~~~~~~~
+
+``bist_mode`` is high from a run start until the next core reset. While it is
+high every mesh ready is low, the arbiter chooses nothing and
+``link_slot_valid`` is low. The run overwrites every store, so the queues are
+lost and a core reset must follow before traffic. A run started while
+traffic is in flight still runs, and the traffic in the block is lost with
+it.
+
+Scan
+----
+
+Scan is full, with clock gating. Every flop is a scan flop except the
+synchronizers (the two flops of each ``orb_sync`` and the two synchronizer
+flops of each ``orb_reset_sync``), which stay off the chains. Flops are
+replaced by ``SDFH`` cells after the floorplan and stitched by location after
+global placement. ``DFFHQx4`` has no scan twin and is not used.
+
+There are 20 chains of at most 600 flops, and no chain mixes clock domains, so
+no lockup latch is needed. The apb_clk and tdr_tck domains get one chain each
+and the core domain the other 18 (see Flop and chain estimates). Each clock
+gate's test enable is ``scan_en``, so every gated flop is clocked during shift.
+
+Modes and constraints
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 36
+
+   * - mode
+     - held by case analysis
+     - clocks
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0, ``mem_test_select`` = 0
+     - 941 ps, 10 ns, 20 ns
+   * - ``mbist``
+     - ``scan_en`` = 0, ``test_mode`` = 0, ``mem_test_select`` = 1
+     - 941 ps, 10 ns, 20 ns
+   * - ``shift``
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - all three at 10 ns
+
+The memory test select is held on the output pin of its register, so that
+``func`` times only the functional paths into the macros and ``mbist`` only the
+test paths. All three modes are signed off at SS (0.63 V, 100 C) and FF, with
+5% OCV.
+
+The flow's own constraints (synthesis, placement, clock tree and routing)
+hold none of these. They leave ``scan_en`` and ``test_mode`` free, because with
+``scan_en`` held at 1 the timer passes no edge through the clock gates and the
+shift paths behind them would go unrepaired. They also leave
+``mem_test_select`` free and time its paths with the 8-cycle multicycle of
+the settle counter, with that reason written beside the exception.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a 4:1 rectangle at 52% starting utilization, frozen at RTL
+freeze. The macro area is
+
+.. math::
+
+   10 \times 8.36 \times 33.6 + 9 \times 8.36 \times 28.0 + 6.08 \times 16.8
+   = 2{,}809 + 2{,}107 + 102 = 5{,}018\ \mu m^2
+
+and with *C* the standard-cell area of the synthesized netlist that enters
+floorplanning, the core area *A*, height *H* and width *W* are
+
+.. math::
+
+   A = \frac{C + 5{,}018}{0.52}, \qquad H = \frac{\sqrt{A}}{2}, \qquad W = 4H
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell area *C*
+     - core area
+     - core *W* x *H*
+   * - 4,500 um2
+     - 18,304 um2
+     - 271 x 68 um
+   * - 7,500 um2
+     - 24,073 um2
+     - 310 x 78 um
+
+*C* is known only at trial synthesis, which gives the outline that is then
+frozen.
+
+Macro row and channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 20 macros form one row across the middle of the strip, in ten pairs that
+each face a shared pin channel. For lane *k*, payload macro *k* is mirrored with
+its pins east and cache data macro *k* has its pins west. The lane's write data
+comes from the north band above the pair and its read data goes to the slot
+register bits of that lane in the south band below it. From west to east the
+row holds the header pair, the cache request and response pair, then lanes 0
+to 7, so the header slots load lanes 0 and 1 close to their macros. Pair
+backs abut.
+
+The macros take 10 x 8.36 + 9 x 8.36 + 6.08 = 164.9 um of the row. With ten
+channels of width *c* and about 10 um of edge margin the row needs
+
+.. math::
+
+   W \ge 164.9 + 10\,c + 10
+
+A channel carries about 290 vertical wires, the 64-bit write and read data
+of both macros and their addresses, enables and clocks. M3, M5 and M7 give
+about 64 vertical tracks per micrometre (pitches of 36, 48 and 64 nm), so
+6 um gives about 380 tracks, of which about three quarters are usable after
+pin access and vias. That sets the floor of 6 um. The plan is 8 um (a 245 um
+row), which needs *W* of at least 255 um, and so a cell area of at least
+3,430 um2. At 6 um the row needs 235 um and a cell area of at least
+2,150 um2. At the two example outlines the widest channel that fits is
+9.6 um and 13.5 um. The fit is checked at trial synthesis, before the outline
+is frozen. If it fails, the floorplan is redesigned, never the utilization.
+Channel rows are too short for the stock tap placement and get their taps by
+script.
+
+Bands
+~~~~~
+
+The row is 33.6 um tall, which leaves bands of (*H* - 33.6) / 2 above and
+below it before halos, about 17 um at the smaller outline and 22 um at the
+larger. The north band holds the mesh port registers, each lane's above its
+pair, and the table and io queue control over the header and cache pairs and
+lanes 0 to 3, about 146 um of band. The south band holds the slot register,
+each lane's below its pair, with the arbiter and credit counters at the west
+under the sideband and credit pins. APB, segment, memory test sequencer and
+synchronizers sit at the west end.
+
+The table alone is about 2,100 um2 of cells. Over 146 um of band that is a
+local density of about 85% at the 17 um band and 65% at the 22 um band. If the
+frozen outline leaves the table's region above about 70%, the row is placed
+south of the middle, since the south band holds far fewer cells. That is
+decided in the floorplan run record with the measured areas.
+
+Pins
+~~~~
+
+Mesh pins for lane *k* are on the north edge above pair *k* and slot pins for
+lane *k* on the south edge below it, so no lane wire runs along the strip.
+Sideband and credit pins are on the south edge at the west. APB, segment and
+scan pins are on the west edge. ``clk`` and ``rst_n`` enter at the middle of the
+north edge. The long nets are the read address, read enable and lane select
+from the arbiter to all ten pairs, about 250 um, and they leave registers in
+the cycle before the read.
+
+Macro clock advance
+~~~~~~~~~~~~~~~~~~~
+
+The macro clock pins take a branch of their own, built to arrive about 60 ps
+ahead of the register clock pins beside them. Each macro needs 55 ps of
+derated hold plus 8 ps of hold uncertainty, and with the launching register
+clocked 60 ps later, its own clock-to-output covers the rest. That saves a
+hold buffer on each of about 1,600 timed macro inputs and gives the read path
+the same margin.
+
+The advance is a difference of insertion delays and scales with the corner.
+Set at SS it would shrink to about 36 ps at FF, where hold is judged, so it is
+set at FF. At SS it grows to about 100 ps, which the read path gains and the
+paths into the macros lose (see Timing budgets).
+
+Power grid
+----------
+
+Signals use M1 to M7. M8 and M9 carry only power, and the block's supply pins
+are its M9 straps. The grid is M1 and M2 rails, M5 and M6 straps, with M5
+straps over every macro at its M4 rail pitch, then M7 to M9.
+
+The static drop is held to 3% per rail, VDD and VSS each. Sign-off counts each
+macro's Liberty power on the workload plus the specification's 2.5 mW, so the
+grid over the row is sized for that sum. The Liberty charges 1.345 pJ on both
+edges of both clock pins. An ungated macro at 1.0625 GHz would take
+4 x 1.345 pJ x 1.0625 GHz = 5.7 mW of clock power alone, or 8.2 mW with the
+2.5 mW, about three times what the row was planned for. Each wrapper therefore
+gates ``wclk`` and ``rclk`` with its write and read enables, and a macro draws
+clock power only in the cycles in which it is written or read. The flow's own
+drop analysis checks the grid at the floorplan, and sign-off measures the
+drop on the routed block. Both figures rest on the macros' typical-only
+Liberty and are estimates.
+
+Timing budgets
+--------------
+
+Every core path has 941 - 28 = 913 ps after the setup uncertainty. Cell and
+wire delays carry a 5% late derate and the macro figures 10%, since the
+macros have typical views only. A register's clock-to-output is about 90 ps
+at SS with a few fF of load, or 95 ps derated, and its setup is under 25 ps.
+The figures below are estimates until the trial-synthesis and placement run
+records give timed ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 48 11 11
+
+   * - path
+     - terms (ps)
+     - total
+     - slack
+   * - macro read to slot register
+     - access 218 x 1.10 = 240, lane multiplexer and wire 150, setup 25
+     - 415
+     - 498
+   * - table compare to decision register
+     - clock-to-output 95, compare 450 (46 bits fanned out to 64
+       comparators, reduce, youngest-match select), wire over 150 um 100,
+       setup 25
+     - 670
+     - 243
+   * - arbiter to read address register
+     - clock-to-output 95, choice and address 500, setup 25
+     - 620
+     - 293
+   * - read address register to the far pair
+     - clock-to-output 95, wire over 250 um 200, macro setup 50 x 1.10 = 55,
+       macro clock advance at SS 100
+     - 450
+     - 463
+   * - mesh port to port register
+     - 941 - 376 budget - 28
+     - 537 available
+     -
+   * - mesh ready and slot register to the port
+     - 941 - 376 - 28 for ready, 941 - 423 - 28 for the slot
+     - 537 and 490 available
+     -
+
+The read path does not count the macro clock advance, which adds about 100 ps
+at SS. At depth 48 the compare fans out to 96 comparators and the reduce grows
+by one level, so the compare slack at the chosen depth has to be read from
+the trial-synthesis run. APB and segment paths have 10 ns - 5 ns and
+20 ns - 10 ns against their port budgets and are not critical.
+
+Flop and chain estimates
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - group
+     - depth 32
+     - depth 48
+   * - mesh port registers, ready and credit return registers
+     - about 1,300
+     - about 1,300
+   * - table write side (46 line bits, valid, wait and index per entry)
+     - 1,696
+     - 2,592
+   * - table request side (the same, plus a 6-bit GO wait)
+     - 1,888
+     - 2,880
+   * - io ordering waits (64 entries of wait and index)
+     - 384
+     - 448
+   * - slot register
+     - 545
+     - 545
+   * - memory test and segment
+     - about 600
+     - about 600
+   * - queues, arbiter, credit counters, registers
+     - about 1,000
+     - about 1,000
+   * - total
+     - about 7,400
+     - about 9,400
+
+About 120 of these flops are in the apb_clk and tdr_tck domains, each with a
+chain of its own. The 18 core chains then hold about 405 flops each at depth
+32 and about 515 at depth 48, inside the limit of 600 at either end of the
+legal range. SLVT cells stay under 25% of all cells, and LVT is free.
+
+Conflict table depth
+--------------------
+
+``CONFLICT_ENTRIES`` is a parameter of ``lahr_orb`` with a legal range of 16
+to 48. Trial synthesis counts the cells at 32 and at one other legal depth,
+which gives the cells per entry, and the depth is set to the legal value
+whose count comes nearest the estimate of 50,000 cells. That depth stands
+only if the workload run still reaches 0.95 slots per cycle with it, and
+otherwise the nearest deeper value that does is taken. Every entry serves
+the function, since the depth bounds the posted writes and cache requests in
+flight before the mesh stop sees backpressure.
+
+The chosen depth is set at trial synthesis. The RTL default is 32 until then.
+
+.. note::
+
+   Placeholder: the chosen value of ``CONFLICT_ENTRIES``, with the cell counts
+   it rests on and the workload figure at that depth, will be given here from
+   the trial-synthesis run record in ``runs/``. No figure is measured yet.

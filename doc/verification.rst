@@ -1,0 +1,187 @@
+Lahr-ORB verification plan
+==========================
+
+We verify Lahr-ORB against the Lahr-ORB interface, which says what is seen at
+the ports and registers, and the Lahr-ORB specification, which says how. The
+ordering protocol is model-checked before the RTL is written. A
+self-checking testbench is written from the specification by someone other
+than the RTL's author, and it compares the block with a reference model.
+Gate-level, scan and reset checks follow the layout, and coverage and
+mutants measure the testbench itself.
+
+No result is given on this page. Measured figures go into the run records
+in ``runs/`` and into the sign-off report.
+
+Reference model
+---------------
+
+The reference model (``tb/orb_reference_model.sv``) is written from the
+interface page alone. It keeps the messages that the block has taken, per
+channel and in arrival order, with the waits of the order rules. Since the
+order between channels is free except where a rule holds, it does not
+predict one slot sequence. Instead it checks every slot that leaves against
+the set of messages that may leave next, and it reports a fault for
+
+* a slot whose data, sideband or tag differs from the message it belongs to,
+* a message that leaves before one that a rule puts ahead of it,
+* a message sent without a credit, or a return counted while
+  ``link_credit_init`` is high,
+* a transfer accepted while a ready bit should be low,
+* a message that never leaves once credits are available, or a latency
+  above 8 cycles in an idle block.
+
+The bench does not set ``CONFLICT_ENTRIES``. It finds the table depth by holding
+the link's credits and counting accepted posted writes until the posted ready
+falls, and checks that the count lies between 16 and 48.
+
+Bench runs
+----------
+
+The bench has eleven runs, all under 40 seconds together. Each prints
+``BENCH PASS`` or fails with an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it checks
+   * - ``+test=workload``
+     - sustained mixed traffic on all six channels with prompt credit
+       returns, printing ``FIGURE slots_per_cycle`` over a steady window
+       (goal 0.95 or more), and the activity for power
+   * - ``+test=ordering``
+     - non-posted requests and completions behind older posted writes, 200
+       posted writes passing a non-posted request stalled by zero credits, a
+       mesh stop that drives valid from last cycle's ready and replaces a
+       stalled non-posted request by a posted write
+   * - ``+test=conflict``
+     - the conflict rule both ways, same-cycle arrival on both sides, a
+       request compared in the cycle its match is freed in both directions,
+       a freed index taken again in the same cycle
+   * - ``+test=go_order``
+     - cache requests behind responses transferred before them or with them,
+       with the response channel starved of credits
+   * - ``+test=credits``
+     - one channel starved while the others go on, ``link_credit_init``,
+       re-initialization after a core reset with the whole allowance
+       returned
+   * - ``+test=reset_core``
+     - ``rst_n`` alone in mid-traffic with valid and ready high at its
+       assertion, no transfer accepted in reset, an access in the first
+       cycle after it ends, full-rate traffic afterwards
+   * - ``+test=reset_apb``
+     - ``apb_rst_n`` alone in mid-traffic and mid-access, an APB access in the
+       first cycle after it ends, traffic untouched
+   * - ``+test=reset_tdr``
+     - ``tdr_rst_n`` alone in mid-traffic and after a run with start left at 1,
+       no run started, a segment access in the first cycle after it ends
+   * - ``+test=apb``
+     - register map, strobes, unmapped addresses, a 4-cycle core reset during
+       a core-side write and during a read (``apb_slverr``, never applied
+       twice)
+   * - ``+test=bist``
+     - a run through the TAP-side model with all 20 macros passing, printing
+       ``FIGURE bist_cycles`` (at most 40,000, expected under 1,400), a second
+       run read through the segment, a core reset with start left at 1,
+       full-rate traffic after the core reset
+   * - ``+test=bist_faults``
+     - a clean first run, then a stuck bit in one macro and a coupling fault
+       between adjacent lines of another, with exactly those two fail bits
+       set in the second run
+
+The macro models stop a run on a read and write of one line at one edge, and
+the assertion in ``orb_mbist`` stops it if any macro enable is high while the
+settle counter runs. The TAP-side model drives the segment through a TAP
+state machine, as test software would.
+
+Models
+------
+
+Two Murphi models check the order rules at two entries a side, two lines and
+two responses. ``make model`` runs them outside CI, and a model that runs
+longer than five minutes is cut down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - model
+     - what it checks
+   * - ``models/orb_messages.m``
+     - the three io classes, cache requests and responses, the table, credits
+       and leaving, one message at a time, for order, the conflict rule, the
+       GO rule and deadlock, with any message that a state does not expect
+       treated as an error
+   * - ``models/orb_pipeline.m``
+     - the table, queues and arbiter cycle by cycle, with same-cycle
+       arrivals, the freed-entry window and index reuse, for order and
+       deadlock
+
+The message model can be built with one of the faulty rules put back (a
+count for the io wait, no GO wait), and it must then fail. Every
+counterexample becomes a directed sequence in the bench run that covers its
+rule, with its inputs in ``tests/cases/``.
+
+The models leave out data and the slot format, credit allowances beyond a
+few, more than two entries a side, the memory test and the resets. The
+message model does not step cycles, and the pipeline model does not model
+the APB or the segment.
+
+After the layout
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - check
+     - what it does
+   * - gate-level simulation
+     - every bench run on the synthesized and the final netlist, from three
+       random starts and from all ones (sign-off gatesim)
+   * - equivalence
+     - the final netlist against the synthesized one and against the RTL,
+       with scan held off
+   * - scan shift simulation
+     - with ``test_mode`` and ``scan_en`` at 1 and all clocks at 10 ns, a
+       pattern shifted through each of the 20 chains must come out of its
+       ``scan_out`` after exactly the chain's length, with every length at
+       600 or below
+   * - four-state reset check
+     - a short simulation in the simulator's four-state mode from an unknown
+       start, in which no control output (mesh ready bits,
+       ``link_slot_valid``, ``link_slot_sideband``, ``link_credit_init``,
+       ``apb_ready``, ``apb_slverr``, ``tdr_tdo``) is unknown once each reset has
+       acted, and none becomes unknown after release
+   * - per-macro slack table
+     - worst setup slack on each macro's read and write paths from the
+       ``func`` and ``mbist`` timing reports, all non-negative
+   * - floorplan and scan targets
+     - utilization, keep-outs, pin sides, macro orientation, chains, SLVT
+       share and routing layers of the placed design against the
+       specification
+
+Coverage and mutants
+--------------------
+
+The bench runs must reach 90% of the RTL's lines and branches, and catch 26
+of 30 mutants drawn over all modules and 14 of 20 drawn from the control
+logic. Mutants count from the first landing whose bench passes, and coverage
+from RTL freeze. A surviving mutant is answered with a better test.
+
+What is not covered
+-------------------
+
+* Metastability itself. The crossings are checked for their structure and
+  scheme, not simulated with random resolution.
+* ATPG patterns and fault coverage. The shift simulation proves the chains,
+  not the capture.
+* Memory faults other than stuck bits and the one adjacent-line coupling
+  fault that the bench plants.
+* Table depths other than the one in the RTL. The bench and the models run
+  at one depth each.
+* The neighbours' timing, the chip's clock balance and the chip's share of
+  the IR drop.
+* Every timing and power figure that rests on the macros' typical-only
+  views. These are estimates.
