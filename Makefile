@@ -1,0 +1,51 @@
+# Lahr-ORB build. Each stage is redone only when the content of its inputs
+# changes; the recipes of the synthesis, layout and equivalence steps are in
+# tools/flow.mk.
+
+include tools/flow.mk
+-include models/models.mk
+-include tools/sim.mk
+
+PLACED ?= 2_3_detail_place
+LEGAL = $(if $(filter 2_3_%,$(PLACED)),--legal)
+
+.PHONY: synth floorplan place early check-floorplan check-cases equivalence picture drop ci-flow
+
+synth: stage-synth
+
+floorplan: stage-1_6_scan_swap stage-drop
+
+place: stage-2_3_detail_place timing-func timing-mbist
+
+drop: stage-drop
+
+# Constraints and taps of the placed database in every mode
+early: stage-$(PLACED)
+	signoff run signoff/lahr_orb.toml --early $(BUILD)/$(PLACED).def --out build/flow/early -j $(THREADS)
+
+# Floorplan and scan targets of the placed database and the flow settings
+check-floorplan: stage-$(PLACED)
+	python3 signoff/checks/floorplan_scan.py --build $(BUILD) --placed $(PLACED) $(LEGAL)
+
+# The checker must refuse settings that break the plan
+check-cases: stage-$(PLACED)
+	@if python3 signoff/checks/floorplan_scan.py --build $(BUILD) --placed $(PLACED) \
+		--settings tests/cases/floorplan_bad_settings.tcl > $(LOGS)/check_cases.log 2>&1; then \
+		echo "floorplan check passed settings that break the plan"; exit 1; \
+	else \
+		grep -c "^FAIL" $(LOGS)/check_cases.log | sed 's/$$/ faults found in the bad settings, as expected/'; \
+	fi
+
+equivalence: equivalence-run
+
+# The viewer draws standard cells only at a fine scale, so the picture is
+# drawn large and then reduced
+picture: stage-$(PLACED)
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(PLACED) openroad -exit -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	convert $(BUILD)/lahr_orb_placed_full.png -resize 960x -colors 32 $(BUILD)/lahr_orb_placed.png
+	@ls -l $(BUILD)/lahr_orb_placed.png
+
+# What CI runs: the flow through global placement and chain stitching, then
+# equivalence, the early sign-off and the floorplan check
+ci-flow:
+	$(MAKE) PLACED=2_2_scan_stitch EQ_STAGE=2_2_scan_stitch check-constraints check-floorplan check-cases equivalence early

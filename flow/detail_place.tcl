@@ -1,0 +1,30 @@
+# Buffering, the scan enable tree and detailed placement
+
+set input_db 2_2_scan_stitch
+source flow/load.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# Slew, load and fan-out repair. The scan enable reaches every scan flop and
+# clock gate, and gets its buffer tree here. The outputs get a slew limit as
+# well, since the SDC gives them a load but no limit and repair would leave
+# slow drivers at the ports.
+set_max_transition $output_slew_limit [all_outputs]
+repair_design
+
+# Setup repair with room for the clock tree and the routes that are to come
+repair_timing -setup -setup_margin $placement_setup_margin
+detailed_placement
+improve_placement
+check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $build_dir/2_3_detail_place.odb
+write_def $build_dir/2_3_detail_place.def
+write_verilog -remove_cells $tap_master $build_dir/2_3_detail_place.v

@@ -1,0 +1,100 @@
+include = "signoff/lahr_orb.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/lahr_orb/synth/lahr_orb.v"
+def = "build/lahr_orb/final/lahr_orb.def"
+gds = "build/lahr_orb/final/lahr_orb.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/lahr_orb_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["sdc/lahr_orb_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/lahr_orb_shift.sdc"]
+
+# The tester's 5 ns scan budget holds in every mode. Outside shift the chains
+# are held, so the SDC of those modes also gives the scan ports their delays.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n", "tdr_rst_n"]
+modes = ["func", "mbist"]
+reason = "each reset port is asynchronous and is released through a reset synchronizer in every domain that it reaches"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n", "tdr_rst_n"]
+modes = ["shift"]
+reason = "in scan test test_mode takes each raw reset around the synchronizer stages, and the tester drives it with the shift clock"
+
+# APB handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request"]
+reason = "the APB side's request of the four-phase handshake, into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.acknowledge"]
+reason = "the core side's acknowledge of the four-phase handshake, into apb_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_core_reset_flag.reset_out"]
+reason = "the core-in-reset flag of the APB side, into clk, so that the core serves nothing until it has seen the flag fall"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_word", "u_apb_regs.request_control_write", "u_apb_regs.request_control_value"]
+reason = "access fields held by the APB side while its request is up, read by the core only when the synchronized request serves them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.core_read_data"]
+reason = "read data held by the core while it acknowledges, taken by the APB side only on the synchronized acknowledge"
+
+# Memory test start and result
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tdr.start"]
+reason = "the start level of the register segment, into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.bist_done"]
+reason = "the done level of the BIST controller, into tdr_tck"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.g_collar[*].fail"]
+reason = "fail bits that stay steady while done is high, captured by the segment only with the synchronized done"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.sv"]
