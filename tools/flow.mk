@@ -1,0 +1,110 @@
+# Recipes of the synthesis, layout and equivalence steps, included by the Makefile
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+THREADS ?= 8
+
+BUILD := build/lahr_orb
+LOGS := $(BUILD)/logs
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(filter-out sdc/lahr_orb_func.sdc sdc/lahr_orb_mbist.sdc sdc/lahr_orb_shift.sdc,$(wildcard sdc/*.sdc))
+
+# run_stage OUTPUT, INPUTS, COMMAND, LOG: runs COMMAND only when the content of
+# INPUTS differs from the last good run, which leaves its sum in OUTPUT.inputs.
+# The log ends with the wall time of the step.
+define run_stage
+	@mkdir -p $(dir $(1)) $(LOGS)
+	@sum=$$(cat $(2) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(1) ] && [ "$$(cat $(1).inputs 2>/dev/null)" = "$$sum" ]; then \
+		echo "$(notdir $(1)): inputs unchanged"; \
+	else \
+		rm -f $(1).inputs; start=$$(date +%s); \
+		echo "$(notdir $(1)): running, log in $(4)"; \
+		( $(3) ) > $(4) 2>&1 || { tail -20 $(4); exit 1; }; \
+		echo "wall $$(( $$(date +%s) - start )) s" >> $(4); \
+		echo "$$sum" > $(1).inputs; tail -1 $(4); \
+	fi
+endef
+
+# One layout stage: NAME of the script in flow/, database before, database after
+define layout_stage
+.PHONY: stage-$(3)
+stage-$(3): stage-$(2)
+	$$(call run_stage,$(BUILD)/$(3).odb,$(BUILD)/$(2).odb flow/$(1).tcl $(FLOW_COMMON),$(LAYPNR) -threads $(THREADS) -exit flow/$(1).tcl,$(LOGS)/$(3).log)
+endef
+
+.PHONY: stage-synth
+stage-synth:
+	$(call run_stage,$(BUILD)/synth/lahr_orb.v,$(RTL) design.json tools/synth.tcl $(FLOW_COMMON),$(GATESYN) tools/synth.tcl $(BUILD)/synth $(RTL),$(LOGS)/synth.log)
+
+.PHONY: stage-1_1_floorplan
+stage-1_1_floorplan: stage-synth
+	$(call run_stage,$(BUILD)/1_1_floorplan.odb,$(BUILD)/synth/lahr_orb.v flow/floorplan.tcl $(FLOW_COMMON),$(LAYPNR) -threads $(THREADS) -exit flow/floorplan.tcl,$(LOGS)/1_1_floorplan.log)
+
+$(eval $(call layout_stage,macros,1_1_floorplan,1_2_macros))
+$(eval $(call layout_stage,pins,1_2_macros,1_3_pins))
+$(eval $(call layout_stage,grid,1_3_pins,1_4_grid))
+$(eval $(call layout_stage,taps,1_4_grid,1_5_taps))
+$(eval $(call layout_stage,scan_swap,1_5_taps,1_6_scan_swap))
+$(eval $(call layout_stage,global_place,1_6_scan_swap,2_1_global_place))
+$(eval $(call layout_stage,scan_stitch,2_1_global_place,2_2_scan_stitch))
+$(eval $(call layout_stage,detail_place,2_2_scan_stitch,2_3_detail_place))
+
+# Static drop of the grid at the floorplan
+.PHONY: stage-drop
+stage-drop: stage-1_4_grid
+	$(call run_stage,$(BUILD)/drop_1_4_grid.VDD.csv,$(BUILD)/1_4_grid.odb flow/drop.tcl $(FLOW_COMMON),DROP_STAGE=1_4_grid $(LAYPNR) -threads $(THREADS) -exit flow/drop.tcl,$(LOGS)/drop.log)
+	@grep "Percentage drop" $(LOGS)/drop.log
+
+# Timing of a stage in a sign-off mode: make timing-MODE [TIMING_STAGE=...]
+TIMING_STAGE ?= 2_3_detail_place
+timing-%: stage-$(TIMING_STAGE)
+	@REPORT_STAGE=$(TIMING_STAGE) REPORT_MODE=$* $(LAYPNR) -threads $(THREADS) -exit flow/report.tcl > $(LOGS)/timing_$*.log 2>&1 || { tail $(LOGS)/timing_$*.log; exit 1; }
+	@grep "setup WNS" $(LOGS)/timing_$*.log
+
+# The flow stops at a constraint that names nothing, as the layout tool
+# reports it when the stitched design reads the constraints. Unconstrained
+# endpoints, supply pins and macros are checked inside the stitching stage.
+.PHONY: check-constraints
+check-constraints: stage-2_2_scan_stitch
+	@if grep -E "STA-(0349|0350|0351|0352|0353|0354|0355|0356|0363|0366|0471|3294)" $(LOGS)/2_2_scan_stitch.log; then \
+		echo "constraints that match nothing"; exit 1; else echo "constraints: every object found"; fi
+
+# Equivalence of the last netlist of the flow with the RTL, scan held off.
+# The checker refuses paths through links and inputs in its own folder.
+EQ_STAGE ?= 2_3_detail_place
+EQ_DIR = $(realpath build)/lahr_orb/eqcheck
+EQ_LIBS = $(shell echo 'source flow/settings.tcl; puts [join $$slow_libs]' | tclsh)
+
+.PHONY: equivalence-run
+equivalence-run: stage-$(EQ_STAGE)
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top lahr_orb \
+		$(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out \
+		-o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(RTL) > $(LOGS)/eqcheck_ref.log 2>&1
+	python3 tools/eqcheck_netlist.py $(BUILD)/$(EQ_STAGE).v $(EQ_DIR)/in/lahr_orb.v scan_out
+	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/lahr_orb.v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: 'lahr_orb'"; \
+	   echo "verilog_design2_top: 'lahr_orb'"; \
+	   echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(EQ_LIBS)))]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: dont_care"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['clk', 'apb_clk', 'tdr_tck']"; \
+	   echo "control_rule: off"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "reset: {rst_n: 0, apb_rst_n: 0, tdr_rst_n: 0}"; \
+	   echo "reset_cycles: 4"; \
+	   echo "hints: ['in/stages']"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "budget_wall_s: 1800"; \
+	   echo "report_json: 'report.json'"; } > $(EQ_DIR)/job.yaml
+	@cd $(EQ_DIR) && start=$$(date +%s) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+		echo "wall $$(( $$(date +%s) - start )) s" >> eqcheck.log; cp eqcheck.log $(CURDIR)/$(LOGS)/eqcheck.log; \
+		grep -E "Verdict|wall" eqcheck.log; exit $$status
+
+comma := ,
