@@ -49,3 +49,24 @@ picture: stage-$(PLACED)
 # equivalence, the early sign-off and the floorplan check
 ci-flow:
 	$(MAKE) PLACED=2_2_scan_stitch EQ_STAGE=2_2_scan_stitch check-constraints check-floorplan check-cases equivalence early
+
+# Function checks of every landing: the lock, design.json, every bench run on
+# the RTL and the mutants
+.PHONY: function
+function:
+	signoff run signoff/lahr_orb.toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/function
+
+# The test command of CI. Every step runs; the last line counts them.
+CI_STEPS = function ci-flow
+
+.PHONY: ci
+ci:
+	@mkdir -p build/ci; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+		else failed=$$((failed + 1)); result=FAILED; fi; \
+		echo "== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -412,6 +412,15 @@ no rule holding it, puts its first slot on the link ports in cycle *t* + 5. The
 data slot of an io request follows in *t* + 6. With contention or a held
 message the latency grows; it never exceeds 8 cycles without either.
 
+A held message is released as follows, when its channel holds a credit and no
+other message competes for the link:
+
+* held by rule 1 or rule 3: its first slot leaves in the cycle right after the
+  last slot of the message that it waited for;
+* held by the conflict rule: its first slot leaves 3 cycles after the last
+  slot of the message that it waited for (that slot's free pulse, the
+  decision, then the choice).
+
 Registers
 ---------
 

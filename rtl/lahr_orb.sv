@@ -744,4 +744,14 @@ module lahr_orb #(
     .test_data         (test_data[15])
   );
 
+  // No functional store access while the memory test multiplexers settle
+  logic functional_access;
+
+  assign functional_access = io_header_write_enable | io_payload_write_enable | cache_req_write_enable
+                           | cache_rsp_write_enable | cache_data_write_enable | io_header_read_enable
+                           | io_payload_read_enable | cache_data_read_enable | cache_req_read_enable
+                           | cache_rsp_read_enable;
+
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) !(mem_settling && functional_access));
+
 endmodule

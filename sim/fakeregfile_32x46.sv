@@ -136,8 +136,20 @@ module fakeregfile_32x46 (
   assign collision = write_time == read_time && write_line == read_line;
   assign rdata_out = collision ? 'x : read_register;
 
+  // Before the first reset the enables come from flops at random, so a
+  // collision is only reported once both enables have been seen low.
+  logic armed = 1'b0;
+
+  always @(wen_in, ren_in) begin
+    if (wen_in === 1'b0 && ren_in === 1'b0) begin
+      armed = 1'b1;
+    end
+  end
+
   always @(posedge collision) begin
-    $error("%m: line %0d read and written at the same edge", read_line);
+    if (armed) begin
+      $error("%m: line %0d read and written at the same edge", read_line);
+    end
   end
 
 endmodule
