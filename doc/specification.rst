@@ -247,7 +247,7 @@ Waits and pulses
      - cleared by
    * - io ordering
      - non-posted request or completion
-     - write-side index of the youngest earlier posted write not yet chosen
+     - posted ring line of the youngest earlier posted write not yet chosen
      - that write's choice pulse
    * - conflict, write side
      - posted write entry
@@ -887,10 +887,9 @@ otherwise the nearest deeper value that does is taken. Every entry serves
 the function, since the depth bounds the posted writes and cache requests in
 flight before the mesh stop sees backpressure.
 
-The chosen depth is set at trial synthesis. The RTL default is 32 until then.
-
-.. note::
-
-   Placeholder: the chosen value of ``CONFLICT_ENTRIES``, with the cell counts
-   it rests on and the workload figure at that depth, will be given here from
-   the trial-synthesis run record in ``runs/``. No figure is measured yet.
+Trial synthesis gave 30,798 cells at 32 entries and 39,822 at 48, about 560
+cells per entry pair, so even the deepest legal table leaves the block some
+10,000 cells under the estimate. The depth is therefore set to 48, the legal
+value nearest 50,000 cells, and the workload run still sends 1.000 slots per
+cycle at that depth. The figures and the placed timing at both depths are in
+the trial-synthesis run record (r01 and r02 in ``runs/``).

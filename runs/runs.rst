@@ -1,0 +1,42 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS with 5% OCV,
+10% on the macros and 28 ps of setup uncertainty, from the flow's own
+timer (laypnr) on the run's database; placed figures use ideal clocks.
+Area is the standard-cell area in um2, without the 5,018 um2 of macros.
+Stages that a run did not reach are marked n/r.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS func / mbist (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area
+   * - `r01 <r01_trial_synthesis.rst>`_
+     - before a135c0d, 32 entries
+     - detailed placement
+     - +113 / +113
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 31,377
+     - 4,395
+   * - `r02 <r02_depth_48.rst>`_
+     - a9be558
+     - detailed placement
+     - +99.3 / +99.3
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 39,822
+     - 5,523
