@@ -9,7 +9,7 @@ include tools/flow.mk
 PLACED ?= 2_3_detail_place
 LEGAL = $(if $(filter 2_3_%,$(PLACED)),--legal)
 
-.PHONY: synth floorplan place early check-floorplan check-cases equivalence picture drop ci-flow
+.PHONY: synth floorplan place early check-floorplan check-cases check-reset equivalence picture drop ci-flow
 
 synth: stage-synth
 
@@ -38,6 +38,17 @@ check-cases: stage-$(PLACED)
 
 equivalence: equivalence-run
 
+# Reset ports act only on their synchronizers (review S5), on the
+# placed netlist and, expected to fail, on a netlist that gates a ready output
+# with a synchronizer stage
+check-reset: stage-$(PLACED)
+	RESET_NETLIST=$(BUILD)/$(PLACED).v sta -no_splash -exit signoff/checks/reset_reach.tcl > $(LOGS)/reset_reach.log 2>&1 \
+		|| { grep FAIL $(LOGS)/reset_reach.log; exit 1; }
+	@tail -2 $(LOGS)/reset_reach.log
+	@if RESET_NETLIST=tests/cases/reset_reach_bad.v sta -no_splash -exit signoff/checks/reset_reach.tcl > $(LOGS)/reset_reach_case.log 2>&1; then \
+		echo "reset reach check passed a netlist that gates ready with the reset"; exit 1; \
+	else grep "^FAIL" $(LOGS)/reset_reach_case.log | sed 's/$$/ (bad case, as expected)/'; fi
+
 # The viewer draws standard cells only at a fine scale, so the picture is
 # drawn large and then reduced
 picture: stage-$(PLACED)
@@ -48,7 +59,7 @@ picture: stage-$(PLACED)
 # What CI runs: the flow through global placement and chain stitching, then
 # equivalence, the early sign-off and the floorplan check
 ci-flow:
-	$(MAKE) PLACED=2_2_scan_stitch EQ_STAGE=2_2_scan_stitch check-constraints check-floorplan check-cases equivalence early
+	$(MAKE) PLACED=2_2_scan_stitch EQ_STAGE=2_2_scan_stitch check-constraints check-floorplan check-cases check-reset equivalence early
 
 # Function checks of every landing: the lock, design.json, every bench run on
 # the RTL and the mutants

@@ -167,16 +167,21 @@ plusargs), the model or the run record that covers it.
        so a partly cleared slot can leave with valid high.
      - serious
      - Each reset synchronizer is followed by two plain flops in its domain,
-       whose output drives the synchronous resets and the ready gates.
-     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_tdr``,
-       four-state reset check, sign-off crossings
+       whose output drives the synchronous resets. The ready, slot and
+       credit-init registers clear on the first of the two, so no output is
+       gated by a reset net.
+     - reset reach check (``make check-reset``: a reset port reaches only its
+       synchronizer stages, and the check fails on a netlist that gates ready
+       with one), ``+test=reset_core``, ``+test=reset_apb``,
+       ``+test=reset_tdr``
    * - S6
      - The memory test select is held constant in every mode, so its switch
        is never timed. At a run start the first write can reach a macro
        before the select has, and a good macro fails.
      - serious
-     - An 8-cycle settle counter keeps every macro enable low after the
-       select changes. The flow's constraints time the select path as an
-       8-cycle multicycle, and an assertion checks the enables.
-     - assertion in ``orb_mbist`` during ``+test=bist`` and
-       ``+test=reset_core``, trial-synthesis run record (select path timing)
+     - The select rises 4 cycles after traffic stops, and an 8-cycle settle
+       counter then keeps every macro enable low. The flow's constraints time
+       the select path as an 8-cycle multicycle, and assertions check the
+       test enables (``orb_mbist``) and the functional ones (``lahr_orb``).
+     - both assertions in every bench run, the select paths in the flow's
+       placed timing (run r02)

@@ -112,15 +112,20 @@ module orb_mbist (
     end
   end
 
-  // Memory test select and settling
+  // Memory test select and settling. The select drives every wrapper's
+  // multiplexer and is timed as an 8-cycle path, so the controller decides
+  // from its own copy, which is timed in one cycle.
   logic [3:0] settle_count;
+  logic       select_copy;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       mem_test_select <= 1'b0;
+      select_copy <= 1'b0;
       settle_count <= 4'(SETTLE_CYCLES);
-    end else if (run_begin && !mem_test_select) begin
+    end else if (run_begin && !select_copy) begin
       mem_test_select <= 1'b1;
+      select_copy <= 1'b1;
       settle_count <= 4'(SETTLE_CYCLES);
     end else if (settle_count != 4'd0) begin
       settle_count <= settle_count - 4'd1;

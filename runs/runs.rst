@@ -40,3 +40,13 @@ Stages that a run did not reach are marked n/r.
      - n/r
      - 39,822
      - 5,523
+   * - `r03 <r03_select_path.rst>`_
+     - this change
+     - detailed placement
+     - +95.7 / +95.7
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 39,874
+     - 5,525

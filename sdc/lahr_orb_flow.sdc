@@ -23,8 +23,12 @@ set_input_delay {*}$core_edge -min 0 [get_ports {scan_en test_mode}]
 # a settle counter then keeps every macro enable low for 8 cycles, so paths
 # from the select register get 8 cycles. Both the functional and the BIST
 # paths into the macros stay timed.
-set_multicycle_path 8 -setup -from [get_cells {u_mbist.mem_test_select$*}]
-set_multicycle_path 7 -hold -from [get_cells {u_mbist.mem_test_select$*}]
+# The relaxation ends at the macros and the wrappers' clock gates; paths from
+# the select into the BIST controller itself stay single-cycle.
+set select_register [get_cells {u_mbist.mem_test_select$*}]
+set select_ends [get_pins -of_objects [get_cells {*.u_macro *_clock_gate.u_icg}] -filter "direction == input"]
+set_multicycle_path 8 -setup -from $select_register -to $select_ends
+set_multicycle_path 7 -hold -from $select_register -to $select_ends
 
 source sdc/lahr_orb_resets.sdc
 source sdc/lahr_orb_crossings.sdc
