@@ -389,8 +389,12 @@ Every domain has one ``orb_reset_sync`` (``u_core_reset``, ``u_apb_reset``,
 which the port clears asynchronously and which release the reset through
 themselves, followed by two plain flops in the same domain. The output of the
 last plain flop is the domain's active-high ``reset``. Every flop of the
-domain uses it as a synchronous reset, and each ready output is its register
-ANDed with the inverse of ``reset``.
+domain uses it as a synchronous reset. The port registers that drive the
+mesh ready bits, the slot and ``link_credit_init`` also clear on the first
+plain flop (``reset_early``), one edge ahead, so they are already cleared in
+the first cycle of the reset and no output is gated by a reset net. The
+reset reach check (``make check-reset``) shows that a reset port reaches only
+its own synchronizer stages.
 
 Both the assertion and the release therefore happen at a clock edge of the
 domain. The logic enters reset at the second or third edge after the port
@@ -587,20 +591,25 @@ at any wrapper. The sequencer waits for the counter before its first command,
 and every mesh ready stays low.
 
 At a run start the functional pipeline may still hold messages that were
-chosen or accepted in the cycles before. Their store writes and reads are
-suppressed at the source (by ``bist_mode`` and ``mem_settling``), not only by
-the ready bits, so that nothing reaches a wrapper while its select may still
-be changing. An assertion in ``orb_mbist`` checks that no test or functional
-macro enable is high while the counter runs. The flow's constraints time the
-path from ``mem_test_select`` to the wrappers as a multicycle path of 8 cycles,
-so the net is buffered to settle within the counter's time.
+chosen in the cycles before. ``bist_mode`` rises first. It stops the ingress
+units writing the stores and the arbiter choosing, except for the data slot
+of an io request whose header slot was already chosen. The select follows
+four cycles later, when the last chosen read has been made, so slots already
+chosen still leave through the functional side of the multiplexers and no
+message is cut. An assertion in ``orb_mbist`` checks that no test enable, and
+one in ``lahr_orb`` that no functional store enable, is high while the
+counter runs. The flow's constraints time the paths from ``mem_test_select``
+to the macros and the wrappers' clock gates as 8-cycle paths, so the net is
+buffered to settle within the counter's time. The controller itself decides
+from a copy of the select, timed in one cycle (run r03).
 
 Traffic during a run
 ~~~~~~~~~~~~~~~~~~~~
 
 ``bist_mode`` is high from a run start until the next core reset. While it is
-high every mesh ready is low, the arbiter chooses nothing and
-``link_slot_valid`` is low. The run overwrites every store, so the queues are
+high every mesh ready is low and the arbiter makes no new choice. Slots
+already chosen leave in the next few cycles, and ``link_slot_valid`` then
+stays low. The run overwrites every store, so the queues are
 lost and a core reset must follow before traffic. A run started while
 traffic is in flight still runs, and the traffic in the block is lost with
 it.

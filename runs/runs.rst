@@ -41,7 +41,7 @@ Stages that a run did not reach are marked n/r.
      - 39,822
      - 5,523
    * - `r03 <r03_select_path.rst>`_
-     - this change
+     - 7b7ad0e
      - detailed placement
      - +95.7 / +95.7
      - 0
