@@ -149,10 +149,10 @@ usable three cycles after it arrives. For one channel to send every cycle,
 its allowance must cover about 6 + *L* messages, where *L* is the link
 layer's own cycles from taking a slot to returning its credit.
 
-A core reset or a memory test run can cut an io request with data after its
-header slot. The link layer then sees a header slot with ``last`` at 0 and no
-data slot after it, and must drop that message. The next sign of the block
-is ``link_credit_init`` rising at the core reset.
+A core reset can cut an io request with data after its header slot. The
+link layer then sees a header slot with ``last`` at 0 and no data slot after
+it, and must drop that message once ``link_credit_init`` rises. A memory test
+start never cuts a message, because slots already chosen still leave.
 
 Test access
 -----------
