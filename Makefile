@@ -9,6 +9,8 @@ include tools/flow.mk
 PLACED ?= 2_3_detail_place
 LEGAL = $(if $(filter 2_3_%,$(PLACED)),--legal)
 
+-include tools/checks.mk
+
 .PHONY: synth floorplan place early check-floorplan check-cases check-reset equivalence picture drop ci-flow
 
 synth: stage-synth
@@ -59,7 +61,7 @@ picture: stage-$(PLACED)
 # What CI runs: the flow through global placement and chain stitching, then
 # equivalence, the early sign-off and the floorplan check
 ci-flow:
-	$(MAKE) PLACED=2_2_scan_stitch EQ_STAGE=2_2_scan_stitch check-constraints check-floorplan check-cases check-reset equivalence early
+	$(MAKE) PLACED=2_2_scan_stitch EQ_STAGE=2_2_scan_stitch check-constraints check-floorplan check-cases check-reset check-scan check-reset-x equivalence early
 
 # Function checks of every landing: the lock, design.json, every bench run on
 # the RTL and the mutants
