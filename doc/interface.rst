@@ -415,8 +415,10 @@ message the latency grows; it never exceeds 8 cycles without either.
 A held message is released as follows, when its channel holds a credit and no
 other message competes for the link:
 
-* held by rule 1 or rule 3: its first slot leaves in the cycle right after the
-  last slot of the message that it waited for;
+* held by rule 1 or rule 3: its first slot leaves 2 cycles after the first
+  slot of the message that it waited for, which is the cycle right after that
+  message's data slot when it has one (the wait is cleared by the choice
+  pulse, registered a cycle after the choice);
 * held by the conflict rule: its first slot leaves 3 cycles after the last
   slot of the message that it waited for (that slot's free pulse, the
   decision, then the choice).

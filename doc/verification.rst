@@ -170,13 +170,44 @@ of 30 mutants drawn over all modules and 14 of 20 drawn from the control
 logic. Mutants count from the first landing whose bench passes, and coverage
 from RTL freeze. A surviving mutant is answered with a better test.
 
+The draw at 48 table entries first left 8 survivors over all modules, at
+table entries that no run reached, in the ring walk of the freed-entry
+window, in the same-cycle port match and in the table's reset. Longer ring
+walks in ``+test=conflict``, ``+test=ordering`` and ``+test=go_order``, full
+tables at a core reset in ``+test=reset_core`` and the release timing of the
+interface page now catch 28 of 30 and 18 of 20. The four survivors cannot be
+seen at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no test can see it
+   * - ``u_mbist.element`` bit 1 inverted while the sequencer waits
+     - The bit only flips in cycles without a step, and every run starts at
+       element 0 after exactly 8 settle cycles (or none), so it is back at 0
+       when the sequence steps. Forcing an odd count would need two start
+       updates within about 12 core cycles, and one segment update takes
+       about 21.
+   * - clock gate test enable stuck at 1
+     - The macro writes and reads only with its enable high, so extra clock
+       edges change nothing but power.
+   * - cache request port register loading every cycle
+     - The register is read only in the cycle after a load with valid high.
+   * - io payload write during a memory test start
+     - The write goes to a line of a message that the run discards. The
+       select follows four cycles later, and no chosen slot reads that line.
+
 What is not covered
 -------------------
 
 * Metastability itself. The crossings are checked for their structure and
   scheme, not simulated with random resolution.
 * ATPG patterns and fault coverage. The shift simulation proves the chains,
-  not the capture.
+  not the capture. During shift the clock gates pass every clock, so the
+  macros are read and written with whatever the scan flops hold. Their
+  contents are lost, which is harmless, and the shift check counts the
+  models' same-edge reports instead of failing on them.
 * Memory faults other than stuck bits and the one adjacent-line coupling
   fault that the bench plants.
 * Table depths other than the one in the RTL. The bench and the models run

@@ -28,6 +28,12 @@ package orb_bench_pkg;
 
   localparam int SEGMENT_BITS = 22;
 
+  // Ring sizes, for planning walks through every place. The bench measures the
+  // table depth and checks nothing against this value.
+  localparam int TABLE_ENTRIES = 48;
+  localparam int POSTED_LINES = 64;
+  localparam int CLASS_LINES = 32;
+
   // One message as a mesh stop offers it. Cache requests and responses use
   // the low bits of header.
   typedef struct {

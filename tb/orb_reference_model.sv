@@ -31,6 +31,9 @@ module orb_reference_model
   localparam int IDLE_LATENCY = 5;
   localparam int LATENCY_LIMIT = 8;
   localparam int READY_LOW_AFTER_RESET = 7;
+  localparam int ORDER_RELEASE = 1;
+  localparam int CONFLICT_RELEASE = 3;
+  localparam int CREDIT_LEAD = 6;
   localparam int MEMORY_TEST_SETTLE = 8;
 
   typedef struct {
@@ -47,6 +50,9 @@ module orb_reference_model
     int credit_number;
     longint exact_cycle;
     bit late_reported;
+    longint release_from;
+    longint release_due;
+    int release_rule;
   } expected_t;
 
   // Messages in the block, in transfer order. One flat queue, because the
@@ -93,6 +99,8 @@ module orb_reference_model
   int idle_latency_checks = 0;
   int same_cycle_line_pairs = 0;
   int same_cycle_go_pairs = 0;
+  int release_checks = 0;
+  int conflict_release_checks = 0;
   int resets_seen = 0;
   bit valid_ready_at_reset = 1'b0;
 
@@ -127,9 +135,12 @@ module orb_reference_model
   endfunction
 
   function automatic void remove(int index, longint departure);
-    channel_count[expected[index].channel]--;
-    last_departure[expected[index].channel] = departure;
+    expected_t departed;
+    departed = expected[index];
+    channel_count[departed.channel]--;
+    last_departure[departed.channel] = departure;
     expected.delete(index);
+    note_releases(departed, departure);
   endfunction
 
   // Cycle of the k-th counted return of a channel, or -1 before it
@@ -138,6 +149,22 @@ module orb_reference_model
       return -1;
     end
     return return_ring[channel][(number - 1) % RETURN_RING];
+  endfunction
+
+  // Line of the message of a channel that the given ring place holds, if any
+  function automatic bit line_at(int channel, int place, int places, output logic [45:0] line);
+    foreach (expected[i]) begin
+      if (expected[i].channel == channel && (expected[i].credit_number - 1) % places == place) begin
+        line = expected[i].line;
+        return 1'b1;
+      end
+    end
+    line = '0;
+    return 1'b0;
+  endfunction
+
+  function automatic int transferred_since_reset(int channel);
+    return transferred[channel];
   endfunction
 
   function automatic int sent_since_reset(int channel);
@@ -180,42 +207,128 @@ module orb_reference_model
   end
 
   // Order rules
-  // Finds an older message that entry must not leave before, while it is still
-  // in the block. In one cycle a posted request is older than a cache request,
-  // and a cache response older than a cache request.
-  function automatic bit held_by_rule(expected_t entry, output string reason);
-    reason = "";
-    foreach (expected[i]) begin
-      if (expected[i].serial == entry.serial) continue;
-      case (entry.channel)
-        NON_POSTED, COMPLETION: begin
-          if (expected[i].channel == POSTED && expected[i].transfer_cycle < entry.transfer_cycle) begin
-            reason = $sformatf("older posted %s", describe(expected[i]));
-            return 1'b1;
-          end
-        end
-        CACHE_REQUEST: begin
-          if (expected[i].channel == CACHE_RESPONSE && expected[i].transfer_cycle <= entry.transfer_cycle) begin
-            reason = $sformatf("older cache response %s", describe(expected[i]));
-            return 1'b1;
-          end
-          if (expected[i].channel == POSTED && expected[i].transfer_cycle <= entry.transfer_cycle
-              && expected[i].line == entry.line) begin
-            reason = $sformatf("older posted %s on the same line", describe(expected[i]));
-            return 1'b1;
-          end
-        end
-        POSTED: begin
-          if (expected[i].channel == CACHE_REQUEST && expected[i].transfer_cycle < entry.transfer_cycle
-              && expected[i].line == entry.line) begin
-            reason = $sformatf("older cache request %s on the same line", describe(expected[i]));
-            return 1'b1;
-          end
-        end
-        default: ;
-      endcase
+  // Which rule, if any, makes entry wait for older while older is in the
+  // block: 1 for rule 1 or 3, 2 for the conflict rule. In one cycle a posted
+  // request is older than a cache request, and a cache response older than a
+  // cache request.
+  localparam int NO_RULE = 0;
+  localparam int ORDER_RULE = 1;
+  localparam int CONFLICT_RULE = 2;
+
+  function automatic int holding_rule(int older_channel, longint older_cycle, logic [45:0] older_line,
+                                      int channel, longint transfer_cycle, logic [45:0] line);
+    case (channel)
+      NON_POSTED, COMPLETION: begin
+        if (older_channel == POSTED && older_cycle < transfer_cycle) return ORDER_RULE;
+      end
+      CACHE_REQUEST: begin
+        if (older_channel == CACHE_RESPONSE && older_cycle <= transfer_cycle) return ORDER_RULE;
+        if (older_channel == POSTED && older_cycle <= transfer_cycle && older_line == line) return CONFLICT_RULE;
+      end
+      POSTED: begin
+        if (older_channel == CACHE_REQUEST && older_cycle < transfer_cycle && older_line == line) return CONFLICT_RULE;
+      end
+      default: ;
+    endcase
+    return NO_RULE;
+  endfunction
+
+  // Index of an older message that the message at index must not leave
+  // before, while it is still in the block, or -1. Only older messages can
+  // hold it, and the queue is in transfer order.
+  function automatic int holder(int index);
+    for (int i = 0; i < expected.size(); i++) begin
+      if (expected[i].transfer_cycle > expected[index].transfer_cycle) break;
+      if (i != index && holding_rule(expected[i].channel, expected[i].transfer_cycle, expected[i].line,
+                                     expected[index].channel, expected[index].transfer_cycle,
+                                     expected[index].line) != NO_RULE) begin
+        return i;
+      end
     end
-    return 1'b0;
+    return -1;
+  endfunction
+
+  function automatic bit held_by_rule(int index, output string reason);
+    int older;
+    older = holder(index);
+    reason = "";
+    if (older < 0) return 1'b0;
+    if (expected[older].channel == POSTED && expected[index].channel != CACHE_REQUEST) begin
+      reason = $sformatf("older posted %s", describe(expected[older]));
+    end else if (expected[older].channel == CACHE_RESPONSE) begin
+      reason = $sformatf("older cache response %s", describe(expected[older]));
+    end else begin
+      reason = $sformatf("older %s on the same line", describe(expected[older]));
+    end
+    return 1'b1;
+  endfunction
+
+  // Release of held messages
+  // When the last message that held another leaves, the held one is due one
+  // cycle (rules 1 and 3) or three cycles (conflict rule) after that slot,
+  // and never before its own idle latency. Another slot in that cycle is
+  // competition and drops the check, as do a late credit and an older
+  // message of its channel still waiting then.
+  function automatic void note_releases(expected_t departed, longint departure);
+    int rule;
+    longint due;
+    if (in_reset || memory_test) return;
+    foreach (expected[i]) begin
+      if (expected[i].first_sent || expected[i].release_due >= 0) continue;
+      rule = holding_rule(departed.channel, departed.transfer_cycle, departed.line,
+                          expected[i].channel, expected[i].transfer_cycle, expected[i].line);
+      if (rule == NO_RULE || holder(i) >= 0) continue;
+      due = departure + (rule == CONFLICT_RULE ? CONFLICT_RELEASE : (departed.two_slots ? ORDER_RELEASE : ORDER_RELEASE + 1));
+      if (due < expected[i].transfer_cycle + IDLE_LATENCY) begin
+        due = expected[i].transfer_cycle + IDLE_LATENCY;
+      end
+      expected[i].release_from = departure;
+      expected[i].release_due = due;
+      expected[i].release_rule = rule;
+      if (trace) begin
+        $display("trace %0d: %s due in cycle %0d", departure, describe(expected[i]), due);
+      end
+    end
+  endfunction
+
+  function automatic bit release_credit_ready(expected_t entry);
+    longint credit;
+    credit = return_cycle(entry.channel, entry.credit_number);
+    return credit >= 0 && credit <= entry.release_due - CREDIT_LEAD;
+  endfunction
+
+  function automatic void release_competition(int serial);
+    foreach (expected[i]) begin
+      if (expected[i].serial != serial && expected[i].release_due == cycle) begin
+        expected[i].release_due = -1;
+      end
+    end
+  endfunction
+
+  function automatic void check_release(int index, bit leaving);
+    expected_t entry;
+    entry = expected[index];
+    if (entry.release_due < 0) return;
+    expected[index].release_due = -1;
+    if (!release_credit_ready(entry)) return;
+    if (!leaving && head_index(entry.channel) != index) return;
+    release_checks++;
+    if (entry.release_rule == CONFLICT_RULE) begin
+      conflict_release_checks++;
+    end
+    if (!leaving || cycle != entry.release_due) begin
+      bench_error($sformatf("cycle %0d: %s %s; the last slot that held it left in cycle %0d, so it is due in cycle %0d",
+                            cycle, describe(entry), leaving ? "leaves" : "has not left", entry.release_from,
+                            entry.release_due));
+    end
+  endfunction
+
+  function automatic void release_overdue();
+    foreach (expected[i]) begin
+      if (expected[i].release_due >= 0 && cycle >= expected[i].release_due && !expected[i].first_sent) begin
+        check_release(i, 1'b0);
+      end
+    end
   endfunction
 
   function automatic longint related_departure(int channel);
@@ -252,6 +365,9 @@ module orb_reference_model
     entry.credit_number = transferred[message.channel];
     entry.exact_cycle = -1;
     entry.late_reported = 1'b0;
+    entry.release_from = -1;
+    entry.release_due = -1;
+    entry.release_rule = NO_RULE;
 
     // An idle block with a credit in hand must answer in exactly five cycles.
     // A return in cycle t - 1 is usable by the choice in cycle t + 2.
@@ -439,6 +555,10 @@ module orb_reference_model
     if (trace) begin
       $display("trace %0d: out %s%s", cycle, describe(entry), awaiting_data == channel ? " data" : "");
     end
+    release_competition(entry.serial);
+    if (awaiting_data != channel) begin
+      check_release(index, 1'b1);
+    end
     if (awaiting_data == channel) begin
       if (link_slot_data !== entry.second_data || link_slot_sideband !== entry.second_sideband) begin
         bench_error($sformatf("cycle %0d: data slot of %s differs: sideband 0x%08h, expected 0x%08h%s",
@@ -456,7 +576,7 @@ module orb_reference_model
                             link_slot_data !== entry.first_data ? ", data differs" : ""));
     end
 
-    if (held_by_rule(entry, reason)) begin
+    if (held_by_rule(index, reason)) begin
       bench_error($sformatf("cycle %0d: %s leaves before %s", cycle, describe(entry), reason));
     end
 
@@ -485,7 +605,6 @@ module orb_reference_model
   // departure that could have held it, unless other slots fill the link.
   function automatic void check_idle_link();
     expected_t entry;
-    string reason;
     longint base;
     longint credit;
     int index;
@@ -500,7 +619,7 @@ module orb_reference_model
         expected[index].late_reported = 1'b1;
         continue;
       end
-      if (held_by_rule(entry, reason)) continue;
+      if (holder(index) >= 0) continue;
       credit = return_cycle(c, entry.credit_number);
       if (credit < 0) continue;
       base = entry.transfer_cycle;
@@ -567,6 +686,9 @@ module orb_reference_model
         end
       end else begin
         bench_error($sformatf("cycle %0d: link_slot_valid is unknown", cycle));
+      end
+      if (!in_reset && !memory_test) begin
+        release_overdue();
       end
     end
 

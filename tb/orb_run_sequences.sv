@@ -352,9 +352,29 @@ module orb_run_sequences
     expect_credits("workload");
   endtask
 
+  // Messages that leave at once, until the next one of the channel takes
+  // the given place of its ring. Their credits come by grant.
+  task automatic pad_ring(int channel, int places, int place);
+    int count;
+    count = (place - lahr_orb_tb.u_reference.transferred_since_reset(channel) % places + places) % places;
+    grant(channel, count);
+    for (int i = 0; i < count; i++) begin
+      case (channel)
+        POSTED: offer(posted_write(random_line(), 1'b0));
+        COMPLETION: offer(completion(1'b0));
+        CACHE_RESPONSE: offer(cache_response());
+        default: offer(cache_request(random_line()));
+      endcase
+    end
+    wait_empty(200);
+    core_cycles(4);
+  endtask
+
   // ------------------------------------------------------------------
   // ordering: PCIe order among posted, non-posted and completions
   task automatic run_ordering();
+    int order_lines[2] = '{6'b010101, 6'b101010};
+    int younger;
     // Non-posted and completion channels start without credits, and get
     // them only by grant until the random part.
 
@@ -422,6 +442,50 @@ module orb_run_sequences
       grant(POSTED, 1);
       wait_empty(40);
     end
+    // Every non-posted and completion line records one posted line, then its
+    // complement, so each bit of each recorded line is seen at 0 and at 1.
+    foreach (order_lines[k]) begin
+      pad_ring(POSTED, POSTED_LINES, order_lines[k]);
+      offer(posted_write(random_line(), k == 0));
+      for (int i = 0; i < CLASS_LINES; i++) begin
+        offer(completion(random_percent(50)));
+        offer(non_posted_request(random_percent(30)));
+      end
+      drain_offers();
+      bench_check(lahr_orb_tb.u_reference.channel_outstanding(NON_POSTED) == CLASS_LINES
+                  && lahr_orb_tb.u_reference.channel_outstanding(COMPLETION) == CLASS_LINES,
+                  {"ordering: the requests did not all wait for one posted write, ", channel_counts()});
+      grant(POSTED, 1);
+      wait_empty(300);
+    end
+    // A completion is chosen in the cycle of the choice pulse that frees the
+    // next one, at every pair of completion lines. Posted credits come first
+    // and the round robin last served cache data, so the posted write is
+    // chosen, then the older completion, then the younger one. The posted
+    // line is the younger completion's line plus 0, 21 or 42, which shows
+    // each recorded bit at 0 and at 1.
+    credits_by_grant(COMPLETION);
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int round = 0; round < CLASS_LINES; round++) begin
+        younger = (2 * round + round / (CLASS_LINES / 2) + 1) % CLASS_LINES;
+        pad_ring(COMPLETION, CLASS_LINES, (younger + CLASS_LINES - 1) % CLASS_LINES);
+        pad_ring(POSTED, POSTED_LINES, (younger + 21 * pass) % POSTED_LINES);
+        offer(cache_data());
+        offer(completion(1'b0));
+        core_cycles(3);
+        offer(posted_write(random_line(), 1'b0));
+        core_cycles(3);
+        offer(completion(random_percent(50)));
+        core_cycles(8);
+        bench_check(lahr_orb_tb.u_reference.outstanding() == 3,
+                    {"ordering: the completions did not wait for their credits, ", channel_counts()});
+        grant(POSTED, 1);
+        grant(COMPLETION, 2);
+        wait_empty(40);
+      end
+    end
+    credits_by_return(COMPLETION);
+
     credits_by_return(POSTED);
     drain("ordering, waits on each posted line");
 
@@ -439,6 +503,64 @@ module orb_run_sequences
     drain("ordering, random");
   endtask
 
+  // Messages that leave at once and move a ring by count places. Channels
+  // whose credits come by grant get them here.
+  task automatic pad(int channel, int count, bit by_grant);
+    if (count == 0) return;
+    if (by_grant) grant(channel, count);
+    for (int i = 0; i < count; i++) begin
+      offer(channel == POSTED ? posted_write(random_line(), 1'b0) : cache_request(random_line()));
+    end
+  endtask
+
+  // One round of the conflict walk. Side 0: two posted writes, then a cache
+  // request with the second. Side 1: two cache requests, then a posted
+  // write. The older side's credits come by grant.
+  task automatic conflict_round(int side, int round);
+    logic [45:0] line;
+    int older_channel;
+    int younger_channel;
+    older_channel = side == 0 ? POSTED : CACHE_REQUEST;
+    younger_channel = side == 0 ? CACHE_REQUEST : POSTED;
+
+    pad(older_channel, 2, 1'b1);
+    pad(younger_channel, 3, 1'b0);
+    wait_empty(80);
+    core_cycles(2);
+
+    line = random_line();
+    if (side == 0) begin
+      offer(posted_write(line, random_percent(50)));
+      core_cycles(1 + round % 3);
+      offer(posted_write(line, round % 2 == 0));
+      offer(cache_request(line));
+    end else begin
+      offer(cache_request(line));
+      core_cycles(1 + round % 2);
+      offer(cache_request(line));
+      core_cycles(1 + round % 3);
+      offer(posted_write(line, round % 2 == 0));
+    end
+    core_cycles(10);
+    bench_check(lahr_orb_tb.u_reference.outstanding() == 3,
+                {"conflict: a request did not wait for the older requests on its line, ", channel_counts()});
+    grant(older_channel, 1);
+    core_cycles(12);
+    bench_check(lahr_orb_tb.u_reference.outstanding() == 2,
+                {"conflict: a request left behind the older of two matches, ", channel_counts()});
+    grant(older_channel, 1);
+    wait_empty(40);
+    core_cycles(2);
+
+    // The freed entries of both sides hold nothing.
+    grant(older_channel, 1);
+    core_cycles(4);
+    offer(side == 0 ? cache_request(line) : posted_write(line, 1'b1));
+    wait_empty(20);
+    offer(side == 0 ? posted_write(line, 1'b0) : cache_request(line));
+    wait_empty(20);
+  endtask
+
   // ------------------------------------------------------------------
   // conflict: the line rule between posted requests and cache requests
   task automatic run_conflict();
@@ -446,8 +568,8 @@ module orb_run_sequences
     mesh_message_t older;
     mesh_message_t younger;
     int capacity;
-    int older_channel;
     logic [45:0] stuck_lines[$];
+    logic [45:0] deep_lines[TABLE_ENTRIES];
 
     // Posted starts without credits: a request waits for a stuck write, and one
     // on another line, ahead of it in the channel, leaves.
@@ -520,36 +642,16 @@ module orb_run_sequences
 
     // Every entry of each side holds a younger request on its line: two older
     // requests on one line, then one of the other side that must wait for the
-    // younger of the two. After they leave, the entries must hold nothing, so
-    // each side's request on that line leaves an idle block in exactly five
-    // cycles. Three entries of the older side are used per round, so the
-    // roles move through the whole ring.
+    // younger of the two. With posted requests older, the younger write and
+    // the cache request are transferred in the same cycle. After they leave,
+    // the entries must hold nothing, so each side's request on that line
+    // leaves an idle block in exactly five cycles. Padding makes every round
+    // move each ring by five places, which is prime to the table depth, so in
+    // TABLE_ENTRIES rounds every entry takes every role.
     credits_by_grant(POSTED);
-    credits_by_grant(CACHE_REQUEST);
-    grant(CACHE_REQUEST, 200);
     for (int side = 0; side < 2; side++) begin
-      older_channel = side == 0 ? POSTED : CACHE_REQUEST;
-      for (int i = 0; i < 33; i++) begin
-        line = random_line();
-        for (int k = 0; k < 2; k++) begin
-          offer(side == 0 ? posted_write(line, random_percent(50)) : cache_request(line));
-        end
-        core_cycles(2 + i % 3);
-        offer(side == 0 ? cache_request(line) : posted_write(line, random_percent(50)));
-        core_cycles(7);
-        bench_check(lahr_orb_tb.u_reference.outstanding() == 3,
-                    {"conflict: a request did not wait for the older requests on its line, ", channel_counts()});
-        grant(older_channel, 1);
-        core_cycles(10);
-        bench_check(lahr_orb_tb.u_reference.outstanding() == 2,
-                    {"conflict: a request left behind the older of two matches, ", channel_counts()});
-        grant(older_channel, 2);
-        wait_empty(40);
-        core_cycles(2);
-        offer(side == 0 ? cache_request(line) : posted_write(line, 1'b1));
-        wait_empty(20);
-        offer(side == 0 ? posted_write(line, 1'b0) : cache_request(line));
-        wait_empty(20);
+      for (int round = 0; round < TABLE_ENTRIES; round++) begin
+        conflict_round(side, round);
       end
       if (side == 0) begin
         credits_by_return(POSTED);
@@ -557,6 +659,55 @@ module orb_run_sequences
       end
     end
     credits_by_return(CACHE_REQUEST);
+    bench_check(lahr_orb_tb.u_reference.conflict_release_checks >= 2 * TABLE_ENTRIES,
+                $sformatf("conflict: only %0d releases timed", lahr_orb_tb.u_reference.conflict_release_checks));
+
+    // Stored lines are compared in every bit: a line and its complement, with
+    // the older request stuck in the table when the younger one arrives.
+    line = random_line();
+    for (int side = 0; side < 2; side++) begin
+      credits_by_grant(side == 0 ? POSTED : CACHE_REQUEST);
+      for (int k = 0; k < 2; k++) begin
+        line = ~line;
+        offer(side == 0 ? posted_write(line, k == 0) : cache_request(line));
+        core_cycles(4);
+        offer(side == 0 ? cache_request(line) : posted_write(line, k == 0));
+        core_cycles(12);
+        bench_check(lahr_orb_tb.u_reference.outstanding() == 2,
+                    {"conflict: a request did not wait for a stored match, ", channel_counts()});
+        grant(side == 0 ? POSTED : CACHE_REQUEST, 1);
+        wait_empty(40);
+      end
+      credits_by_return(side == 0 ? POSTED : CACHE_REQUEST);
+    end
+
+    // Deep request side: cache requests wait behind a response without
+    // credit until they hold all but four entries. Eight are then let go,
+    // and posted writes on the lines of all the others, the youngest first,
+    // must wait for them.
+    credits_by_grant(CACHE_REQUEST);
+    starve(CACHE_RESPONSE);
+    feed_until_starved(CACHE_RESPONSE);
+    offer(cache_response());
+    for (int i = 0; i < TABLE_ENTRIES - 4; i++) begin
+      deep_lines[i] = random_line();
+      offer(cache_request(deep_lines[i]));
+    end
+    drain_offers();
+    bench_check(lahr_orb_tb.u_reference.channel_outstanding(CACHE_REQUEST) == TABLE_ENTRIES - 4,
+                {"conflict: the requests behind a response did not all wait, ", channel_counts()});
+    link_hold[CACHE_RESPONSE] = 1'b0;
+    grant(CACHE_REQUEST, 8);
+    core_cycles(30);
+    offer(posted_write(deep_lines[TABLE_ENTRIES - 5], random_percent(50)));
+    for (int i = 8; i < TABLE_ENTRIES - 5; i++) begin
+      offer(posted_write(deep_lines[i], random_percent(50)));
+    end
+    drain_offers();
+    bench_check(lahr_orb_tb.u_reference.channel_outstanding(POSTED) == TABLE_ENTRIES - 12,
+                {"conflict: writes left ahead of the requests on their lines, ", channel_counts()});
+    credits_by_return(CACHE_REQUEST);
+    drain("conflict, deep request side");
 
     // Full write side: writes stuck without credits fill the table, cache
     // requests wait on the first and the last, and the entries are freed one
@@ -606,6 +757,7 @@ module orb_run_sequences
   // ------------------------------------------------------------------
   // go_order: a cache request never passes an older or same-cycle response
   task automatic run_go_order();
+    int younger;
     // Responses start without credits.
     offer(cache_request(random_line()));
     core_cycles(12);
@@ -630,8 +782,10 @@ module orb_run_sequences
     drain("go_order, two responses");
 
     // Every request entry takes a wait on a response in turn, two requests
-    // wait on one response, and they leave right after it.
-    for (int i = 0; i < 40; i++) begin
+    // wait on one response, and they leave right after it. Each round uses
+    // five request entries, so in TABLE_ENTRIES rounds the held request has
+    // been in every entry, with a different response line each time.
+    for (int i = 0; i < TABLE_ENTRIES; i++) begin
       offer(cache_response());
       if (i % 3 != 0) core_cycles(i % 3);
       offer(cache_request(random_line()));
@@ -641,10 +795,11 @@ module orb_run_sequences
                   {"go_order: a request did not wait for its response, ", channel_counts()});
       grant(CACHE_RESPONSE, 1);
       wait_empty(40);
-      for (int k = 0; k <= i % 2; k++) begin
+      for (int k = 0; k < 3; k++) begin
         offer(cache_request(random_line()));
-        wait_empty(20);
+        if (k != i % 3) wait_empty(20);
       end
+      wait_empty(20);
     end
     drain("go_order, waits on each request entry");
 
@@ -666,6 +821,31 @@ module orb_run_sequences
       core_cycles(4 + i % 7);
     end
     drain("go_order, full response queue");
+
+    // A request is chosen in the cycle of the response's choice pulse that
+    // frees the next one, at every pair of request entries, and with the
+    // response line at both values of its top bit. The round robin last
+    // served a cache request, so the response is chosen first.
+    credits_by_grant(CACHE_REQUEST);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int round = 0; round < TABLE_ENTRIES; round++) begin
+        younger = (2 * round + round / (TABLE_ENTRIES / 2) + 1) % TABLE_ENTRIES;
+        pad_ring(CACHE_RESPONSE, CLASS_LINES, (younger + 16 * pass) % CLASS_LINES);
+        pad_ring(CACHE_REQUEST, TABLE_ENTRIES, (younger + TABLE_ENTRIES - 1) % TABLE_ENTRIES);
+        offer(cache_request(random_line()));
+        core_cycles(3);
+        offer(cache_response());
+        core_cycles(3);
+        offer(cache_request(random_line()));
+        core_cycles(8);
+        bench_check(lahr_orb_tb.u_reference.outstanding() == 3,
+                    {"go_order: the requests did not wait for their credits, ", channel_counts()});
+        grant(CACHE_RESPONSE, 1);
+        grant(CACHE_REQUEST, 2);
+        wait_empty(40);
+      end
+    end
+    credits_by_return(CACHE_REQUEST);
 
     // Random cache traffic with response stalls
     link_auto_return[CACHE_RESPONSE] = 1'b1;
@@ -809,6 +989,7 @@ module orb_run_sequences
     bit slverr;
     real rate;
     real phases[3] = '{0.3, 0.55, 0.85};
+    logic [45:0] pending_lines[CACHE_REQUEST+1][TABLE_ENTRIES];
 
     mesh_eager = 1'b1;
     start_feeding(0);
@@ -851,7 +1032,49 @@ module orb_run_sequences
     stop_feeding();
     mesh_eager = 1'b0;
     drain("reset_core");
-    bench_check(lahr_orb_tb.u_reference.resets_seen == 4,
+
+    // Posted writes and cache requests filling both sides of the table as
+    // rst_n falls are lost. Afterwards, messages on their lines are held by
+    // nothing and leave an idle block in five cycles. Both rings start again
+    // at entry 0, so round k reaches write entry k and request entry k + 1
+    // before new messages overwrite them. The link holds its returns until
+    // link_credit_init has risen, so nothing leaves before the reset.
+    link_hold[POSTED] = 1'b1;
+    link_hold[CACHE_REQUEST] = 1'b1;
+    core_cycles(4);
+    feed_until_starved(POSTED);
+    feed_until_starved(CACHE_REQUEST);
+    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+      offer(posted_write(random_line(), random_percent(50)));
+      offer(cache_request(random_line()));
+    end
+    drain_offers();
+    clear_offers();
+    for (int k = 0; k < TABLE_ENTRIES; k++) begin
+      void'(lahr_orb_tb.u_reference.line_at(POSTED, k, TABLE_ENTRIES, pending_lines[POSTED][k]));
+      void'(lahr_orb_tb.u_reference.line_at(CACHE_REQUEST, k, TABLE_ENTRIES, pending_lines[CACHE_REQUEST][k]));
+    end
+    bench_check(lahr_orb_tb.u_reference.channel_outstanding(POSTED) == TABLE_ENTRIES
+                && lahr_orb_tb.u_reference.channel_outstanding(CACHE_REQUEST) == TABLE_ENTRIES,
+                {"reset_core: the writes and requests do not fill the table, ", channel_counts()});
+    assert_core_reset();
+    core_cycles(8);
+    link_hold[POSTED] = 1'b0;
+    link_hold[CACHE_REQUEST] = 1'b0;
+    release_core_reset();
+    wait_ready("reset_core, table pending at the reset");
+    core_cycles(40);
+    for (int k = 0; k < TABLE_ENTRIES; k++) begin
+      offer(cache_request(pending_lines[POSTED][k]));
+      wait_empty(20);
+      core_cycles(2);
+      offer(posted_write(pending_lines[CACHE_REQUEST][(k + 1) % TABLE_ENTRIES], random_percent(50)));
+      wait_empty(20);
+      core_cycles(2);
+    end
+    drain("reset_core, after a reset with the table in use");
+
+    bench_check(lahr_orb_tb.u_reference.resets_seen == 5,
                 $sformatf("reset_core: %0d resets seen", lahr_orb_tb.u_reference.resets_seen));
     expect_register(STATUS_ADDRESS, 32'd0, "reset_core: STATUS after the reset");
     expect_slots("reset_core");
@@ -1180,9 +1403,10 @@ module orb_run_sequences
     endcase
 
     core_cycles(10);
-    $display("bench: %s, %0d messages, %0d slots, %0d core cycles",
+    $display("bench: %s, %0d messages, %0d slots, %0d core cycles, %0d release checks (%0d conflict)",
              test_name, lahr_orb_tb.u_reference.transfers_total, lahr_orb_tb.u_reference.valid_slots,
-             lahr_orb_tb.u_reference.cycle);
+             lahr_orb_tb.u_reference.cycle, lahr_orb_tb.u_reference.release_checks,
+             lahr_orb_tb.u_reference.conflict_release_checks);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
