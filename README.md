@@ -31,6 +31,7 @@ trees, routing, extraction and the full sign-off run are the next milestone.
 | scan | 20 chains, at most 600 flops | 20 chains, longest 505; shift simulation not yet run | r02, a9be558 |
 | throughput | at least 0.95 slots per cycle | 1.000 on the workload run | bench, a9be558 |
 | memory test | 20 macros, March C-, within 40,000 cycles | all 20 pass, at most 1,445 cycles | bench, a9be558 |
+| bench quality | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 100% of lines, 99.7% of branches; 28 of 30 and 18 of 20 | bench, 4de8df3 |
 | per-macro slack table | non-negative | not yet produced (needs the clock tree) | |
 | sign-off | SIGNOFF PASS in every mode | not run; open items in `signoff/pending` | |
 
@@ -44,7 +45,7 @@ when it is missing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: function checks (lock, design, bench, mutants) and the flow through placement with its checks |
+| `make ci` | the test command of CI: function checks (lock, design, bench, mutants) and the flow through placement with its checks (constraints, floorplan and scan targets, reset reach, scan shift, four-state reset, equivalence, early sign-off) |
 | `make bench` | every bench run in the four-state simulator and in Verilator |
 | `make model` | the Murphi ordering models and their planted faults (outside CI) |
 | `make synth`, `make floorplan`, `make place` | synthesis and the layout stages, each redone when its inputs change |
