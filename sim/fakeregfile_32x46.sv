@@ -137,13 +137,18 @@ module fakeregfile_32x46 (
   assign rdata_out = collision ? 'x : read_register;
 
   // Before the first reset the enables come from flops at random, so a
-  // collision is only reported once both enables have been seen low.
+  // collision is only reported after both enables have stayed low for 5 ns,
+  // as they do for the 8 settle cycles after every reset.
   logic armed = 1'b0;
+  logic quiet = 1'b0;
+  realtime last_change = 0.0;
 
   always @(wen_in, ren_in) begin
-    if (wen_in === 1'b0 && ren_in === 1'b0) begin
+    if (quiet && $realtime - last_change >= 5ns) begin
       armed = 1'b1;
     end
+    quiet = wen_in === 1'b0 && ren_in === 1'b0;
+    last_change = $realtime;
   end
 
   always @(posedge collision) begin
