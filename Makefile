@@ -11,7 +11,7 @@ LEGAL = $(if $(filter 2_3_%,$(PLACED)),--legal)
 
 -include tools/checks.mk
 
-.PHONY: synth floorplan place early check-floorplan check-cases check-reset equivalence picture drop ci-flow
+.PHONY: synth floorplan place route gds signoff signoff-timing views check-macro-slack check-utilization early check-floorplan check-cases check-reset equivalence picture drop ci-flow
 
 synth: stage-synth
 
@@ -20,6 +20,64 @@ floorplan: stage-1_6_scan_swap stage-drop
 place: stage-2_3_detail_place timing-func timing-mbist
 
 drop: stage-drop
+
+route: stage-5_1_fill
+	$(MAKE) TIMING_STAGE=5_1_fill timing-func timing-mbist timing-shift
+
+# Final GDS, merged from the final DEF and the cell layouts by KLayout with
+# the platform's layer map. The layout technology file lists the LEFs relative
+# to the DEF's folder, or the merge loses its vias. The register files have no
+# layout and stay empty cells.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FINAL = $(BUILD)/final
+FINAL_LEFS = $(shell echo 'source flow/settings.tcl; puts [join [concat $$tech_lef $$cell_lefs $$macro_lefs]]' | tclsh)
+CELL_GDS = $(shell echo 'source flow/settings.tcl; puts [join [lmap flavor $$vt_flavors { string cat $$platform_dir/gds/asap7sc7p5t_28_$${flavor}_220121a.gds }]]' | tclsh)
+
+gds: stage-5_1_fill
+	$(call run_stage,$(FINAL)/lahr_orb.gds,$(FINAL)/lahr_orb.def flow/settings.tcl,\
+		python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+			--output $(FINAL)/lahr_orb.lyt --lef-files $(FINAL_LEFS) --reference-dir $(FINAL) && \
+		GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=lahr_orb -rd in_def=$(FINAL)/lahr_orb.def \
+			-rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(FINAL)/lahr_orb.gds \
+			-rd tech_file=$(FINAL)/lahr_orb.lyt -r $(FLOW_HOME)/util/def2stream.py,$(LOGS)/gds.log)
+
+# Hand-off views: GDS, abstract, Liberty at SS and FF, parasitics, the final
+# netlist and the constraints of the three modes
+views: gds view-abstract view-liberty-SS view-liberty-FF
+	cp sdc/*.sdc $(FINAL)/
+	@ls $(FINAL)
+
+# Per-macro setup slack of the final database at SS, written to the table in
+# doc/. The check must also refuse constraints that leave no slack.
+check-macro-slack: view-abstract
+	python3 signoff/checks/macro_slack.py --netlist $(FINAL)/lahr_orb.v --spef $(FINAL)/lahr_orb.spef \
+		--table doc/macro_slack.rst --log $(LOGS)/macro_slack.log
+	@if python3 signoff/checks/macro_slack.py --netlist $(FINAL)/lahr_orb.v --spef $(FINAL)/lahr_orb.spef \
+		--sdc func=tests/cases/macro_slack_bad.sdc --log $(LOGS)/macro_slack_case.log > $(LOGS)/macro_slack_case.txt 2>&1; then \
+		echo "macro slack check passed constraints that leave no slack"; exit 1; \
+	else grep -c "^FAIL" $(LOGS)/macro_slack_case.txt | sed 's/$$/ faults found with the bad constraints, as expected/'; fi
+
+# Utilization of the outline and SLVT share of the final database, and of a
+# bad one that must fail
+check-utilization: stage-5_1_fill
+	python3 signoff/checks/utilization_vt.py --def $(FINAL)/lahr_orb.def --synth $(BUILD)/synth/lahr_orb.v
+	@if python3 signoff/checks/utilization_vt.py --def tests/cases/utilization_vt_bad.def \
+		--synth $(BUILD)/synth/lahr_orb.v > $(LOGS)/utilization_case.txt 2>&1; then \
+		echo "utilization check passed a database over its limits"; exit 1; \
+	else grep -c "^FAIL" $(LOGS)/utilization_case.txt | sed 's/$$/ faults found in the bad database, as expected/'; fi
+
+# Whole sign-off of the final database. It took 45 minutes and about 10 GB
+# in r04, so only one runs at a time.
+# The whole sign-off, then the project's own checks of what it does not
+# judge. SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+signoff: gds
+	signoff run signoff/lahr_orb.toml --out build/signoff/lahr_orb -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) check-macro-slack check-utilization check-floorplan check-reset check-scan check-reset-x
+
+# Setup, hold and the electrical limits alone, between layouts
+signoff-timing: gds
+	signoff run signoff/lahr_orb.toml --only slack,electrical --out build/signoff/lahr_orb_timing -j $(THREADS)
 
 # Constraints and taps of the placed database in every mode
 early: stage-$(PLACED)

@@ -707,7 +707,10 @@ comes from the north band above the pair and its read data goes to the slot
 register bits of that lane in the south band below it. From west to east the
 row holds the header pair, the cache request and response pair, then lanes 0
 to 7, so the header slots load lanes 0 and 1 close to their macros. Pair
-backs abut.
+backs stand within 0.1 um of each other: each macro moves into its channel by
+less than one M5 pitch until its pin edge lies on an M5 track, because a via
+dropped on a pin between tracks reaches the end of the macro's own M4 supply
+rail (run r04).
 
 The macros take 10 x 8.36 + 9 x 8.36 + 6.08 = 164.9 um of the row. With ten
 channels of width *c* and about 10 um of edge margin the row needs

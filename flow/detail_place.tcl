@@ -6,11 +6,14 @@ source flow/load.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-# Slew, load and fan-out repair. The scan enable reaches every scan flop and
-# clock gate, and gets its buffer tree here. The outputs get a slew limit as
-# well, since the SDC gives them a load but no limit and repair would leave
-# slow drivers at the ports.
+# Port buffers, then slew, load and fan-out repair. Every port that switches
+# gets a buffer of its own, so that no neighbour drives or loads the logic
+# directly. The scan enable reaches every scan flop and clock gate, and gets
+# its buffer tree here. The outputs get a slew limit as well, since the SDC
+# gives them a load but no limit and repair would leave slow drivers at the
+# ports.
 set_max_transition $output_slew_limit [all_outputs]
+buffer_ports
 repair_design
 
 # Setup repair with room for the clock tree and the routes that are to come

@@ -26,7 +26,9 @@ set core_width [expr {$sites * $site_width}]
 
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
 source $platform_dir/openRoad/make_tracks.tcl
-align_tracks
+
+# Track alignment to the site grid is a command of the layout tool's own
+if {[info exists env(FLOORPLAN_HOOK)]} { source $env(FLOORPLAN_HOOK) }
 
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um" \
     $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] \

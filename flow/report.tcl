@@ -1,18 +1,37 @@
-# Timing of a saved stage in one sign-off mode, with ideal clocks before the tree
+# Timing of a saved stage in one sign-off mode and corner (SS unless told).
+# Before the tree the clocks are ideal, and from detailed routing the
+# parasitics are extracted. One corner a session, since with two loaded the
+# input and output delays took the fast latency of their reference register
+# at SS as well.
 
 source flow/settings.tcl
 set stage $env(REPORT_STAGE)
 set mode $env(REPORT_MODE)
+set corner [expr {[info exists env(REPORT_CORNER)] ? $env(REPORT_CORNER) : "SS"}]
+set tree_built [expr {[string compare $stage 3] > 0}]
+set routed [expr {[string compare $stage 4_2] >= 0}]
 set_thread_count $threads
-foreach lib $slow_libs { read_liberty $lib }
+
+foreach lib [concat [corner_libs $corner] $macro_libs] { read_liberty $lib }
 read_db $build_dir/$stage.odb
-read_sdc sdc/lahr_orb_$mode.sdc
+set ::clock_tree_built $tree_built
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
+if {$routed} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} elseif {$tree_built} {
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+} else {
+    estimate_parasitics -placement
+}
+read_sdc sdc/lahr_orb_$mode.sdc
+if {$tree_built} { set_propagated_clock [all_clocks] }
 
-set report $build_dir/report_${stage}_$mode.txt
-puts "$stage $mode: setup WNS [format %.1f [worst_slack -max]] ps, TNS [format %.1f [total_negative_slack -max]] ps"
+set report $build_dir/report_${stage}_${mode}_$corner.txt
+puts [format "%s %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $stage $mode $corner \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $report
-report_failing_paths >> $report
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 >> $report
+if {[info exists env(REPORT_HOOK)]} { source $env(REPORT_HOOK) }
 check_setup -verbose >> $report

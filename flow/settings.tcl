@@ -40,6 +40,7 @@ proc corner_libs {corner} {
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46}
 set macro_libs [lmap master $macro_masters { string cat $lib_dir/$master.lib }]
 set slow_libs [concat [corner_libs SS] $macro_libs]
+set fast_libs [concat [corner_libs FF] $macro_libs]
 set typical_libs [concat [corner_libs TT] $macro_libs]
 
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -95,15 +96,45 @@ set macro_power_mw 2.5
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
-# Routing layers
+# Routing layers. M8 and M9 carry only power.
 set signal_layers M2-M7
 set clock_layers M4-M7
+set bottom_routing_layer M2
+set top_routing_layer M7
+set routing_adjustment 0.25
 
 # Placement
 set place_density 0.62
 set placement_setup_margin 30
 set output_slew_limit 150
 set threads 8
+
+# Clock tree. The macro clock pins are built early at SS so that they lead the
+# registers beside each macro by the advance at FF, where hold into the macros
+# is judged and the lead is smallest.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_skew_limit 30
+set macro_clock_advance 60
+set macro_clock_advance_tolerance 15
+set macro_clock_latency_slow -120
+set macro_clock_reach 10
+
+# Timing repair, both corners, and the buffers in front of registers that
+# input ports still reach inside the hold margin after routing
+set setup_margin 10
+set hold_margin 10
+set port_hold_buffer BUFx2_ASAP7_75t_R
+set port_hold_rounds 4
+
+# Fill, in each flavour, since a row takes only fillers of its neighbours' implant
+set fill_cells {}
+foreach flavor $vt_flavors {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavor
+    }
+}
 
 # Scan. Chain 0 takes the tdr_tck registers, chain 1 the apb_clk ones and
 # chains 2 to 19 the clk ones.

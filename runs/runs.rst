@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. Timing is at SS with 5% OCV,
 10% on the macros and 28 ps of setup uncertainty, from the flow's own
-timer (laypnr) on the run's database; placed figures use ideal clocks.
+timer on the run's database; placed figures use ideal clocks. From r04 on,
+the routed figures are the sign-off's own, on extracted parasitics.
 Area is the standard-cell area in um2, without the 5,018 um2 of macros.
 Stages that a run did not reach are marked n/r.
 
@@ -50,3 +51,13 @@ Stages that a run did not reach are marked n/r.
      - n/r
      - 39,874
      - 5,525
+   * - `r04 <r04_first_full_pass.rst>`_
+     - this change
+     - GDS and whole sign-off
+     - +50.2 / +50.2 (sign-off, extracted)
+     - 0
+     - +10.4 at FF
+     - none
+     - 0 (1,103 in r04a)
+     - 50,204
+     - 7,215

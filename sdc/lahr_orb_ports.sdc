@@ -1,7 +1,10 @@
 # Port drivers, loads and budgets, in ps and fF. The mode file sets the budgets.
 
-# Neighbours
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Neighbours. The block's timing model is written without the driving cell,
+# which would otherwise be counted into every arc from an input.
+if {![info exists ::timing_model_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -87,6 +87,11 @@ scheme = "qualified"
 from = ["u_mbist.g_collar[*].fail"]
 reason = "fail bits that stay steady while done is high, captured by the segment only with the synchronized done"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_strb[1]", "apb_strb[2]", "apb_strb[3]", "apb_wdata[2]", "apb_wdata[3]", "apb_wdata[4]", "apb_wdata[5]", "apb_wdata[6]", "apb_wdata[7]", "apb_wdata[8]", "apb_wdata[9]", "apb_wdata[10]", "apb_wdata[11]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "the APB registers decode word addresses, and the only writable register, CONTROL, has two bits in byte 0, so the low address bits, the upper strobes and write data bits 31 to 2 are read by nothing"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]

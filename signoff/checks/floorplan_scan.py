@@ -12,6 +12,7 @@ ASPECT = 4.0
 ASPECT_TOLERANCE = 0.01
 CHANNEL_LEAST = 6.0
 CHANNEL_MOST = 8.0
+BACK_GAP_MOST = 0.096
 CHAINS = 20
 CHAIN_LIMIT = 600
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -185,7 +186,9 @@ def check_macros(design, sizes, settings, legal):
         channel = east[0] - west[2]
         if not CHANNEL_LEAST - 1e-3 <= channel <= CHANNEL_MOST + 1e-3:
             fail(f"macros: channel of {west_name} and {east_name} is {channel:.3f} um")
-        if previous and abs(west[0] - previous[2]) > 1e-3:
+        # The backs may stand apart by under two M5 pitches, which puts each
+        # strip of pins on a track
+        if previous and not -1e-3 <= west[0] - previous[2] < BACK_GAP_MOST:
             fail(f"macros: {west_name} does not abut the pair west of it ({west[0] - previous[2]:.3f} um)")
         previous = east
 
