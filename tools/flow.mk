@@ -27,11 +27,12 @@ define run_stage
 	fi
 endef
 
-# One layout stage: NAME of the script in flow/, database before, database after
+# One layout stage: NAME of the script in flow/, database before, database
+# after, and any further inputs
 define layout_stage
 .PHONY: stage-$(3)
 stage-$(3): stage-$(2)
-	$$(call run_stage,$(BUILD)/$(3).odb,$(BUILD)/$(2).odb flow/$(1).tcl $(FLOW_COMMON),$(LAYPNR) -threads $(THREADS) -exit flow/$(1).tcl,$(LOGS)/$(3).log)
+	$$(call run_stage,$(BUILD)/$(3).odb,$(BUILD)/$(2).odb flow/$(1).tcl $(FLOW_COMMON) $(4),$(LAYPNR) -threads $(THREADS) -exit flow/$(1).tcl,$(LOGS)/$(3).log)
 endef
 
 .PHONY: stage-synth
@@ -40,7 +41,7 @@ stage-synth:
 
 .PHONY: stage-1_1_floorplan
 stage-1_1_floorplan: stage-synth
-	$(call run_stage,$(BUILD)/1_1_floorplan.odb,$(BUILD)/synth/lahr_orb.v flow/floorplan.tcl $(FLOW_COMMON),$(LAYPNR) -threads $(THREADS) -exit flow/floorplan.tcl,$(LOGS)/1_1_floorplan.log)
+	$(call run_stage,$(BUILD)/1_1_floorplan.odb,$(BUILD)/synth/lahr_orb.v flow/floorplan.tcl $(FLOORPLAN_HOOK) $(FLOW_COMMON),$(LAYPNR) -threads $(THREADS) -exit flow/floorplan.tcl,$(LOGS)/1_1_floorplan.log)
 
 $(eval $(call layout_stage,macros,1_1_floorplan,1_2_macros))
 $(eval $(call layout_stage,pins,1_2_macros,1_3_pins))
@@ -50,6 +51,30 @@ $(eval $(call layout_stage,scan_swap,1_5_taps,1_6_scan_swap))
 $(eval $(call layout_stage,global_place,1_6_scan_swap,2_1_global_place))
 $(eval $(call layout_stage,scan_stitch,2_1_global_place,2_2_scan_stitch))
 $(eval $(call layout_stage,detail_place,2_2_scan_stitch,2_3_detail_place))
+# The tree builder's own options come from a hook
+export CTS_HOOK := tools/hooks/cts.tcl
+export FLOORPLAN_HOOK := tools/hooks/floorplan.tcl
+export REPORT_HOOK := tools/hooks/report.tcl
+$(eval $(call layout_stage,cts,2_3_detail_place,3_1_cts,flow/clock_report.tcl $(CTS_HOOK)))
+$(eval $(call layout_stage,repair,3_1_cts,3_2_repair))
+$(eval $(call layout_stage,global_route,3_2_repair,4_1_global_route))
+$(eval $(call layout_stage,detail_route,4_1_global_route,4_2_detail_route))
+$(eval $(call layout_stage,route_repair,4_2_detail_route,4_3_route_repair))
+$(eval $(call layout_stage,fill,4_3_route_repair,5_1_fill))
+
+# Hand-off views of the final database: abstract, parasitics and one timing
+# model a corner, each corner in a session of its own
+FINAL_VIEWS = $(BUILD)/final
+.PHONY: view-abstract
+view-abstract: stage-5_1_fill
+	$(call run_stage,$(FINAL_VIEWS)/lahr_orb.spef,$(BUILD)/5_1_fill.odb flow/abstract.tcl $(FLOW_COMMON),$(LAYPNR) -threads $(THREADS) -exit flow/abstract.tcl,$(LOGS)/abstract.log)
+
+define view_liberty
+.PHONY: view-liberty-$(1)
+view-liberty-$(1): view-abstract
+	$$(call run_stage,$(FINAL_VIEWS)/lahr_orb_$(1).lib,$(FINAL_VIEWS)/lahr_orb.spef flow/timing_model.tcl $(FLOW_COMMON) sdc/lahr_orb_func.sdc,VIEW_CORNER=$(1) $(LAYPNR) -threads $(THREADS) -exit flow/timing_model.tcl,$(LOGS)/timing_model_$(1).log)
+endef
+$(foreach corner,SS FF,$(eval $(call view_liberty,$(corner))))
 
 # Static drop of the grid at the floorplan
 .PHONY: stage-drop
@@ -60,8 +85,11 @@ stage-drop: stage-1_4_grid
 # Timing of a stage in a sign-off mode: make timing-MODE [TIMING_STAGE=...]
 TIMING_STAGE ?= 2_3_detail_place
 timing-%: stage-$(TIMING_STAGE)
-	@REPORT_STAGE=$(TIMING_STAGE) REPORT_MODE=$* $(LAYPNR) -threads $(THREADS) -exit flow/report.tcl > $(LOGS)/timing_$*.log 2>&1 || { tail $(LOGS)/timing_$*.log; exit 1; }
-	@grep "setup WNS" $(LOGS)/timing_$*.log
+	@for corner in SS FF; do \
+		REPORT_STAGE=$(TIMING_STAGE) REPORT_MODE=$* REPORT_CORNER=$$corner $(LAYPNR) -threads $(THREADS) -exit flow/report.tcl \
+			> $(LOGS)/timing_$*_$$corner.log 2>&1 || { tail $(LOGS)/timing_$*_$$corner.log; exit 1; }; \
+		grep "setup WNS" $(LOGS)/timing_$*_$$corner.log; \
+	done
 
 # The flow stops at a constraint that names nothing, as the layout tool
 # reports it when the stitched design reads the constraints. Unconstrained

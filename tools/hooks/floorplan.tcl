@@ -1,0 +1,2 @@
+# laypnr lines the routing tracks up with the placement sites
+align_tracks
