@@ -122,10 +122,10 @@ ci-flow:
 	$(MAKE) PLACED=2_2_scan_stitch EQ_STAGE=2_2_scan_stitch check-constraints check-floorplan check-cases check-reset check-scan check-reset-x equivalence early
 
 # Function checks of every landing: the lock, design.json, every bench run on
-# the RTL and the mutants
+# the RTL, the mutants and, from RTL freeze on, coverage
 .PHONY: function
 function:
-	signoff run signoff/lahr_orb.toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/function
+	signoff run signoff/lahr_orb.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/ci/function
 
 # The test command of CI. Every step runs; the last line counts them.
 CI_STEPS = function ci-flow
