@@ -24,6 +24,17 @@ set site_width 0.054
 set sites [expr {round($core_height * $aspect_ratio / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 
+# The outline is frozen; a netlist that would ask for another one is reported
+if {[info exists frozen_rows]} {
+    if {$rows != $frozen_rows || $sites != $frozen_sites} {
+        puts "outline: the netlist asks for $rows rows of $sites sites, held at the frozen $frozen_rows rows of $frozen_sites"
+    }
+    set rows $frozen_rows
+    set sites $frozen_sites
+    set core_height [expr {$rows * $row_height}]
+    set core_width [expr {$sites * $site_width}]
+}
+
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
 source $platform_dir/openRoad/make_tracks.tcl
 

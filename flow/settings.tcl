@@ -62,6 +62,11 @@ set aspect_ratio 4.0
 set core_margin 1.08
 set row_height 0.27
 
+# Outline frozen at RTL freeze: 265 rows of 5,300 sites, a core of
+# 286.20 x 71.55 um
+set frozen_rows 265
+set frozen_sites 5300
+
 # Macro row, west to east. Each pair faces its pin channel.
 set macro_pairs {
     {u_io_header_0 u_io_header_1}

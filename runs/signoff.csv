@@ -1,0 +1,16 @@
+name,figure,value
+lahr_orb,bench_bist_cycles,1445
+lahr_orb,bench_slots_per_cycle,1
+lahr_orb,cell_area_um2,7215.42
+lahr_orb,core_area_um2,20477.6
+lahr_orb,die_area_um2,21255
+lahr_orb,excepted_endpoints,714
+lahr_orb,exceptions,22
+lahr_orb,hold_slack_ns,0.010377
+lahr_orb,max_delays_ns,0.941
+lahr_orb,period_ns,0.941
+lahr_orb,power_mw,90.1806
+lahr_orb,setup_slack_ns,0.050176
+lahr_orb,synth_cells,39854
+lahr_orb,timed_endpoints,61535
+lahr_orb,wire_length_um,384850
