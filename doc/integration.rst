@@ -228,8 +228,8 @@ chip's limit.
 Hand-off views
 --------------
 
-The views are built from a clean checkout by ``make`` into ``build/``. The
-targets come with the flow scripts and are not yet in the Makefile.
+The views are built from a clean checkout by ``make`` into
+``build/lahr_orb/final/``.
 
 .. list-table::
    :header-rows: 1
@@ -239,27 +239,28 @@ targets come with the flow scripts and are not yet in the Makefile.
      - path
      - target
    * - GDS
-     - ``build/lahr_orb/final/lahr_orb.gds``
+     - ``lahr_orb.gds``
      - ``make gds``
-   * - LEF abstract
-     - ``build/lahr_orb/views/lahr_orb.lef``
+   * - block abstract (LEF)
+     - ``lahr_orb.lef``
      - ``make views``
    * - Liberty, SS and FF
-     - ``build/lahr_orb/views/lahr_orb_ss.lib``,
-       ``build/lahr_orb/views/lahr_orb_ff.lib``
+     - ``lahr_orb_SS.lib``, ``lahr_orb_FF.lib``
      - ``make views``
    * - scan-inserted netlist
-     - ``build/lahr_orb/final/lahr_orb.v``
+     - ``lahr_orb.v``
      - ``make gds``
-   * - SPEF, maximum and minimum RC
-     - ``build/lahr_orb/final/lahr_orb_max.spef``,
-       ``build/lahr_orb/final/lahr_orb_min.spef``
+   * - parasitics (SPEF)
+     - ``lahr_orb.spef``
      - ``make views``
-   * - SDC for ``func``, ``mbist`` and ``shift``
-     - ``build/lahr_orb/views/lahr_orb_func.sdc``,
-       ``build/lahr_orb/views/lahr_orb_mbist.sdc``,
-       ``build/lahr_orb/views/lahr_orb_shift.sdc``
+   * - constraints for ``func``, ``mbist`` and ``shift``
+     - ``lahr_orb_func.sdc``, ``lahr_orb_mbist.sdc``, ``lahr_orb_shift.sdc``
+       with the files they source
      - ``make views``
+
+The Liberty views are written one corner per session, from constraints
+without the driving cell, so that a view's clock-to-output is its own
+corner's. No other tool has read the views back yet.
 
 The register segment bit map is the Register segment table of the
 Lahr-ORB interface. The memory test results and the per-macro slack table

@@ -52,12 +52,22 @@ Stages that a run did not reach are marked n/r.
      - 39,874
      - 5,525
    * - `r04 <r04_first_full_pass.rst>`_
-     - this change
+     - 8b385dc
      - GDS and whole sign-off
      - +50.2 / +50.2 (sign-off, extracted)
      - 0
      - +10.4 at FF
      - none
      - 0 (1,103 in r04a)
+     - 50,204
+     - 7,215
+   * - `r05 <r05_recorded_signoff.rst>`_
+     - 90417ec
+     - GDS and whole sign-off, recorded
+     - +50.2 / +50.2 (sign-off, extracted)
+     - 0
+     - +10.4 at FF
+     - none
+     - 0
      - 50,204
      - 7,215
