@@ -82,7 +82,7 @@ plusargs), the model or the run record that covers it.
      - serious
      - Channels are sized from the outline, planned at 8 um and never under
        6 um. The fit is checked before the outline is frozen.
-     - trial-synthesis run record
+     - run r01 (244.9 um row in a 268.9 um core), run r02 (286.2 um core)
    * - R9
      - With 2.5 mW added to Liberty power that charges 1.345 pJ per clock
        edge, an ungated macro counts about 8 mW, and the row draws about
@@ -90,7 +90,7 @@ plusargs), the model or the run record that covers it.
      - serious
      - Each wrapper gates ``wclk`` and ``rclk`` with its enables, and the grid
        over the row is sized for Liberty power plus 2.5 mW.
-     - floorplan run record, sign-off ir
+     - run r01 (2.15% at the floorplan), sign-off ir in run r05 (0.86%)
    * - R10
      - Setting the table depth to come nearest 50,000 cells could pick a
        depth for its size alone.
@@ -98,21 +98,22 @@ plusargs), the model or the run record that covers it.
      - The requirements make the depth the sizing choice, and every entry
        serves the function. The workload must still reach 0.95 slots per
        cycle at the chosen depth.
-     - ``+test=workload``, trial-synthesis run record
+     - ``+test=workload`` (1.000 slots per cycle at 48 entries), run r02
    * - R11
      - The table's cells (about 2,100 um2) do not fit in the band over the
        header and cache pairs alone (about 1,225 um2).
      - minor
      - The table spreads over those pairs and lanes 0 to 3, and the compare
        budget includes 100 ps of wire.
-     - placement run record
+     - run r01 (the table's flops spread north and south of the row and
+       met timing without a region), run r05 (setup +50.2 ps routed)
    * - R12
      - Holding ``scan_en`` at 1 in the flow stops the timer at the clock gates,
        so shift paths behind them are left unrepaired.
      - minor
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free, and only
        the sign-off modes hold them.
-     - sign-off slack in ``shift`` mode (hold)
+     - sign-off slack in ``shift`` mode in run r05 (hold +10.4 ps at FF)
    * - R13
      - A start detector that resets to 0 sees start still at 1 after the core
        reset that follows a run, and starts another run.
@@ -125,7 +126,8 @@ plusargs), the model or the run record that covers it.
        where hold into the macros is judged.
      - minor
      - The advance is set at FF.
-     - sign-off slack at FF (hold), per-macro slack table
+     - sign-off slack at FF in run r05 (hold +10.4 ps), run r04 (macro
+       clocks 62.7 to 68.0 ps early at FF), per-macro slack table
    * - S1
      - The device asks for line A. The mesh sends GO-E for A and then a snoop
        to A. The response channel has no credit, so the snoop leaves first,
@@ -184,4 +186,4 @@ plusargs), the model or the run record that covers it.
        the select path as an 8-cycle multicycle, and assertions check the
        test enables (``orb_mbist``) and the functional ones (``lahr_orb``).
      - both assertions in every bench run, the select paths in the flow's
-       placed timing (run r02)
+       placed timing (run r03)
