@@ -71,3 +71,13 @@ Stages that a run did not reach are marked n/r.
      - 0
      - 50,204
      - 7,215
+   * - `r06 <r06_signoff_pass.rst>`_
+     - fd8fcc2
+     - whole sign-off: SIGNOFF PASS
+     - +50.2 / +50.2 (sign-off, extracted)
+     - 0
+     - +10.4 at FF
+     - none
+     - 0
+     - 50,204
+     - 7,215
