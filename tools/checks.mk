@@ -22,7 +22,7 @@ $(CHECK_CELLS): $(CHECK_CELL_FILES)
 # Scan shift
 SCAN_STAGE ?= $(PLACED)
 SCAN_DIR := $(CHECK_OUT)/scan
-SCAN_BROKEN_EDIT := s/\.SI(scan_in\[5\])/.SI(1'b0)/
+SCAN_BROKEN_EDIT := s/(scan_in\[5\])/(1'b0)/
 
 # scan_shift DIR: walks the chains of DIR/netlist.v and shifts through them.
 # The macros' enables come from scan flops while shifting, so the macro
