@@ -8,13 +8,16 @@ ABSTRACT_CHECK = python3 signoff/checks/abstract_ports.py --def $(VIEWS_FINAL)/l
 	--netlist $(VIEWS_FINAL)/lahr_orb.v --gds $(VIEWS_FINAL)/lahr_orb.gds --layer-map $(VIEWS_FINAL)/lahr_orb.lyt
 
 # Bad abstracts: one pin moved to another edge, one moved to another layer,
-# and one pin left out
+# one pin left out, and the M9 obstruction closed over the supply straps by
+# a rectangle of the whole die
 ABSTRACT_EDIT_edge := /^  PIN test_mode$$/,/^  END test_mode$$/{s/LAYER M4/LAYER M5/;s/RECT .*/RECT  200.016 0 200.04 0.084 ;/}
 ABSTRACT_EXPECT_edge := pin test_mode: on the south edge, planned west
 ABSTRACT_EDIT_layer := /^  PIN tdr_tdo$$/,/^  END tdr_tdo$$/s/LAYER M4/LAYER M3/
 ABSTRACT_EXPECT_layer := pin tdr_tdo: on M3, planned M4
 ABSTRACT_EDIT_ports := /^  PIN scan_out\[19\]$$/,/^  END scan_out\[19\]$$/d
 ABSTRACT_EXPECT_ports := in the netlist and not the abstract, such as scan_out[19]
+ABSTRACT_EDIT_buried := /^    LAYER M9 ;$$/a\     RECT  0 0 288.36 73.71 ;
+ABSTRACT_EXPECT_buried := 53 pin shapes of 2 pins inside an obstruction of their own layer (M9 53)
 
 # abstract_case NAME: the check must fail on the abstract edited by
 # ABSTRACT_EDIT_NAME, and for the reason ABSTRACT_EXPECT_NAME gives
@@ -44,7 +47,8 @@ views-abstract-check: $(VIEWS_DEPS)
 	$(call abstract_case,edge); \
 	$(call abstract_case,layer); \
 	$(call abstract_case,ports); \
-	echo "abstract bad cases: edge, layer and ports failed as expected, $$(( $$(date +%s) - start )) s"
+	$(call abstract_case,buried); \
+	echo "abstract bad cases: edge, layer, ports and buried failed as expected, $$(( $$(date +%s) - start )) s"
 
 # The chain file, its read-back, and the broken netlist of the scan check,
 # on which both the writer and the read-back must fail

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Block abstract as OpenROAD reads it back, against the pin plan, the die, the GDS labels and the ports."""
+"""Block abstract as OpenROAD reads it back, against the pin plan, the die, the GDS labels, the ports
+and the obstructions."""
 
 import argparse
 import os
@@ -16,7 +17,8 @@ READBACK = os.path.join(ROOT, "signoff", "checks", "abstract_readback.tcl")
 READBACK_SECONDS = 300
 SUPPLY = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "M9"
-OBSTRUCTED = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+# Layers that obstructions and pins of the layer together must cover
+OBSTRUCTED = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 # Offset of rst_n from clk in flow/pins.tcl, and how far both may move to a track
 RESET_OFFSET = 0.96
 SNAP = 0.1
@@ -212,14 +214,41 @@ def edge_of(box, width, height):
     return touched[0] if len(touched) == 1 else None
 
 
-def covered(obstructions, layer, die_box):
-    """Area of the die on a layer left uncovered by the obstructions, in dbu^2."""
+def layer_regions(abstract):
+    """Obstructions and pin shapes of each layer, as KLayout regions."""
     import klayout.db as kdb
-    region = kdb.Region()
-    for name, x0, y0, x1, y1 in obstructions:
-        if name == layer:
-            region.insert(kdb.Box(x0, y0, x1, y1))
-    return (kdb.Region(kdb.Box(*die_box)) - region).area()
+    obstructions, pins = {}, {}
+    for layer, *box in abstract["obstructions"]:
+        obstructions.setdefault(layer, kdb.Region()).insert(kdb.Box(*box))
+    for entry in abstract["pins"].values():
+        for layer, *box in entry["shapes"]:
+            pins.setdefault(layer, kdb.Region()).insert(kdb.Box(*box))
+    for region in list(obstructions.values()) + list(pins.values()):
+        region.merge()
+    return obstructions, pins
+
+
+def uncovered(obstructions, pins, layer, die_box):
+    """Area of the die on a layer that neither an obstruction nor a pin shape
+    of the layer covers, in dbu^2."""
+    import klayout.db as kdb
+    open_area = kdb.Region(kdb.Box(*die_box))
+    for regions in (obstructions, pins):
+        if layer in regions:
+            open_area -= regions[layer]
+    return open_area.area()
+
+
+def buried_shapes(abstract, obstructions):
+    """Pin shapes that share some area with an obstruction of their own layer,
+    as {pin: [(layer, box), ...]}."""
+    import klayout.db as kdb
+    buried = {}
+    for pin, entry in sorted(abstract["pins"].items()):
+        for layer, *box in entry["shapes"]:
+            if layer in obstructions and (obstructions[layer] & kdb.Region(kdb.Box(*box))).area() > 0:
+                buried.setdefault(pin, []).append((layer, box))
+    return buried
 
 
 def main():
@@ -329,17 +358,39 @@ def main():
     if extra:
         fail("supply", f"supply pins beyond VDD and VSS: {' '.join(extra)}")
 
-    # Obstructions over the die
+    # Obstructions over the die, with a hole for each pin shape of their layer
     die_box = (0, 0, width, height)
+    obstructions, pin_regions = layer_regions(abstract)
     for layer in OBSTRUCTED:
-        uncovered = covered(abstract["obstructions"], layer, die_box)
-        if uncovered:
-            fail("obstructions", f"obstructions: {uncovered / scale ** 2:.3f} um2 of the die open on {layer}")
-    layers = sorted({entry[0] for entry in abstract["obstructions"]}, key=lambda layer: (len(layer), layer))
-    print(f"obstructions: {len(abstract['obstructions'])} shapes on {' '.join(layers)}; "
-          f"{OBSTRUCTED[0]} to {OBSTRUCTED[-1]} checked to cover the die")
-    if any(layer == SUPPLY_LAYER for layer in layers):
-        print(f"note: {SUPPLY_LAYER} is obstructed as well, so the supply pins lie inside an obstruction")
+        open_area = uncovered(obstructions, pin_regions, layer, die_box)
+        if open_area:
+            fail("obstructions", f"obstructions: {open_area / scale ** 2:.3f} um2 of the die open on {layer}")
+    shapes_per_layer = {}
+    for layer, *_ in abstract["obstructions"]:
+        shapes_per_layer[layer] = shapes_per_layer.get(layer, 0) + 1
+    layers = sorted(shapes_per_layer, key=lambda layer: (len(layer), layer))
+    print(f"obstructions: {len(abstract['obstructions'])} shapes, "
+          + ", ".join(f"{layer} {shapes_per_layer[layer]}" for layer in layers)
+          + f"; {OBSTRUCTED[0]} to {OBSTRUCTED[-1]} checked to cover the die with the pins of their own layer")
+
+    # Pin shapes under an obstruction of their own layer
+    buried = buried_shapes(abstract, obstructions)
+    buried_layers = {}
+    for pin, shapes in buried.items():
+        for layer, box in shapes:
+            buried_layers[layer] = buried_layers.get(layer, 0) + 1
+        layer, box = shapes[0]
+        fail("buried", f"pin {pin}: {len(shapes)} of {len(abstract['pins'][pin]['shapes'])} shapes inside "
+                       f"an obstruction of their own layer, such as {layer} "
+                       f"({box[0] / scale:.3f} {box[1] / scale:.3f}) ({box[2] / scale:.3f} {box[3] / scale:.3f})")
+    if buried:
+        fail("buried total", f"pins under obstructions: {sum(buried_layers.values())} pin shapes of {len(buried)} "
+                             "pins inside an obstruction of their own layer ("
+                             + ", ".join(f"{layer} {count}" for layer, count in sorted(buried_layers.items()))
+                             + ")")
+    else:
+        pin_shapes = sum(len(entry["shapes"]) for entry in abstract["pins"].values())
+        print(f"pins under obstructions: none of {pin_shapes} pin shapes overlaps an obstruction of its own layer")
 
     # Port sets of the netlist, the abstract and the GDS labels
     labels = gds["labels"]
