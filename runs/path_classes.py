@@ -3,14 +3,16 @@
 import argparse
 import csv
 import os
+import re
 import sys
 from collections import defaultdict
 
 MODES = ("func", "mbist", "shift")
 CORNERS = ("SS", "FF")
 RESET_PORTS = {"rst_n", "apb_rst_n", "tdr_rst_n"}
-CLASSES = ("register to register", "into a macro", "out of a macro", "input port to register",
+CLASSES = ("register to register", "into a macro", "out of a macro", "clock gating", "input port to register",
            "register to output port", "clock-domain bound", "reset bound")
+MACRO_CLOCK_GATE = re.compile(r"u_\w+\.u_(write|read)_clock_gate\.u_icg/ENA")
 UNITS = {"u_arbiter": "arbiter", "u_conflict_table": "conflict table", "u_io_ingress": "io ingress",
          "u_cache_ingress": "cache ingress", "u_credits": "credits", "u_apb_regs": "APB registers",
          "u_mbist": "BIST controller", "u_tdr": "register segment"}
@@ -46,6 +48,8 @@ def classify(side, check, end, start, clock_of):
     """The path class and what sets the path."""
     if start in RESET_PORTS or check == "recovery" or check == "removal":
         return "reset bound", "reset bound"
+    if gate := MACRO_CLOCK_GATE.fullmatch(end):
+        return "clock gating", f"macro {gate.group(1)} clock gate"
     if "/" not in end:
         return "register to output port", "port"
     if "/" not in start:
