@@ -19,45 +19,92 @@ $(CHECK_CELLS): $(CHECK_CELL_FILES)
 	@{ awk '/^primitive/ { skip = ($$2 in seen); seen[$$2] = 1 } !skip { print } /^endprimitive/ { skip = 0 }' $^; \
 	   awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' $^ | sed 's/_75t_R\b/_75t_L/g'; } > $@
 
-# Scan shift
+# Scan pattern
 SCAN_STAGE ?= $(PLACED)
 # The netlist whose chains are shifted, and the target that builds it: the
 # placed one by default, the final one in make signoff
 SCAN_NETLIST ?= $(BUILD)/$(SCAN_STAGE).v
 SCAN_TARGET ?= stage-$(SCAN_STAGE)
-SCAN_DIR := $(CHECK_OUT)/scan
+SCAN_DIR ?= $(CHECK_OUT)/scan
 SCAN_BROKEN_EDIT := s/(scan_in\[5\])/(1'b0)/
+SCAN_GATE := u_io_payload_3.u_write_clock_gate.u_icg
+SCAN_GATE_EDIT := /\\$(subst .,\.,$(SCAN_GATE)) /,/;/ s/\.SE([^)]*)/.SE(scan_en)/
+SCAN_GATE_PIN := $(firstword $(subst ., ,$(SCAN_GATE))).g_macro.u_macro wclk
+# required: the macros must stay idle in test mode. release-1.0: netlists
+# before the test mode gating of the macro enables, whose macros are known to
+# be clocked while shifting, so the idle part must fail there.
+SCAN_MACROS_IDLE ?= required
+# A file name here dumps the pattern's activity in the DUT and at the ports
+# of its cells, for power. The dump slows the run to about two minutes and
+# takes 1.3 GB. OpenSTA's reader takes the word after a real value for a
+# change of its own, so the real variables of the macro models are dropped.
+SCAN_VCD ?=
+ifneq ($(SCAN_VCD),)
+check-scan: CHECK_TIME_LIMIT = 600
+endif
 
-# scan_shift DIR: walks the chains of DIR/netlist.v and shifts through them.
-# The macros' enables come from scan flops while shifting, so the macro
-# models report same-edge collisions; those are counted, every other error fails.
+# scan_shift DIR, PLUSARGS: walks the chains of DIR/netlist.v, lists its macro
+# pins and runs the pattern. chains is pass when every chain passes with all
+# 80 macro pins watched, idle when no macro pin moved and no macro collided.
+# A release 1.0 run may exit 1, but only on macro collisions and events.
 define scan_shift
 python3 signoff/checks/scan_chains.py $(1)/netlist.v $(SCAN_DIR)/chains.log $(1)/scan_chains.svh > $(1)/chains.txt 2>&1; walk=$$?; \
-$(CHECK_SIM) --top scan_shift_tb -I $(1) -v $(CHECK_CELLS) $(CHECK_MACROS) $(1)/netlist.v tests/scan_shift_tb.sv > $(1)/shift.log 2>&1; code=$$?; \
-other=$$(grep '^ERROR' $(1)/shift.log | grep -vc 'read and written at the same edge'); \
+python3 signoff/checks/macro_pins.py $(1)/netlist.v $(1)/macro_pins.svh > $(1)/pins.txt 2>&1; pins=$$?; \
+$(CHECK_SIM) --top scan_shift_tb -I $(1) -v $(CHECK_CELLS) $(CHECK_MACROS) $(1)/netlist.v tests/scan_shift_tb.sv $(2) > $(1)/shift.log 2>&1; code=$$?; \
+errors=$$(grep -c '^ERROR' $(1)/shift.log); \
+other=$$(grep '^ERROR' $(1)/shift.log | grep -v 'read and written at the same edge\|with test_mode high$$\|macros not idle in test mode' | wc -l); \
 collisions=$$(grep -c 'read and written at the same edge' $(1)/shift.log); \
 passed=$$(grep -c '^chain [0-9]*: pass' $(1)/shift.log); \
-if [ $$walk = 0 ] && [ $$code -le 1 ] && [ $$other = 0 ] && [ $$passed = 20 ] \
-	&& [ "$$(tail -1 $(1)/shift.log)" = "SCAN SHIFT PASS" ]; then verdict=pass; else verdict=FAIL; fi
+watched=$$(grep -m1 '^watching' $(1)/shift.log); \
+events=$$(grep -m1 '^macro clock edges' $(1)/shift.log); \
+if [ $$walk = 0 ] && [ $$pins = 0 ] && [ $$passed = 20 ] && [ "$$watched" = "watching 40 macro clock pins and 40 enable pins" ] \
+	&& [ "$$(tail -1 $(1)/shift.log)" = "SCAN SHIFT PASS" ]; then chains=pass; else chains=FAIL; fi; \
+if grep -q '^MACROS IDLE PASS$$' $(1)/shift.log && [ $$collisions = 0 ]; then idle=pass; \
+elif grep -q '^MACROS IDLE FAIL$$' $(1)/shift.log || [ $$collisions != 0 ]; then idle=FAIL; else idle=unknown; fi; \
+case "$(SCAN_MACROS_IDLE)/$$chains/$$idle/$$code/$$errors/$$other" in \
+	required/pass/pass/0/0/0 | release-1.0/pass/FAIL/1/*/0) verdict=pass ;; *) verdict=FAIL ;; esac
 endef
 
 .PHONY: check-scan
 check-scan: $(SCAN_TARGET) $(CHECK_CELLS)
-	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)/stitched $(SCAN_DIR)/broken
+	@case "$(SCAN_MACROS_IDLE)" in required | release-1.0) ;; \
+		*) echo "SCAN_MACROS_IDLE is $(SCAN_MACROS_IDLE), not required or release-1.0"; exit 1 ;; esac
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)/stitched $(SCAN_DIR)/broken $(SCAN_DIR)/gate
 	@cp $(SCAN_NETLIST) $(SCAN_DIR)/stitched/netlist.v
 	@cp $(LOGS)/2_2_scan_stitch.log $(SCAN_DIR)/chains.log
 	@sed "$(SCAN_BROKEN_EDIT)" $(SCAN_DIR)/stitched/netlist.v > $(SCAN_DIR)/broken/netlist.v
-	@start=$$(date +%s); $(call scan_shift,$(SCAN_DIR)/stitched); \
-	grep '^FAIL' $(SCAN_DIR)/stitched/chains.txt; grep -A1 '^ERROR' $(SCAN_DIR)/stitched/shift.log | grep -v 'read and written\|^ *Time:\|^--' | head -20; \
-	echo "scan shift of $(SCAN_NETLIST): $$verdict, $$passed of 20 chains, exit $$code, $$collisions macro collisions, $$(( $$(date +%s) - start )) s"; \
-	[ $$verdict = pass ] || exit 1; \
-	start=$$(date +%s); \
+	@sed '$(SCAN_GATE_EDIT)' $(SCAN_DIR)/stitched/netlist.v > $(SCAN_DIR)/gate/netlist.v
+
+	@start=$$(date +%s); $(call scan_shift,$(SCAN_DIR)/stitched,$(if $(SCAN_VCD),+vcd=$(SCAN_VCD).raw)); \
+	grep -h '^FAIL' $(SCAN_DIR)/stitched/chains.txt $(SCAN_DIR)/stitched/pins.txt; \
+	grep -q '^SCAN SHIFT' $(SCAN_DIR)/stitched/shift.log || head -5 $(SCAN_DIR)/stitched/shift.log; \
+	if [ $(SCAN_MACROS_IDLE) = release-1.0 ] && [ $$idle = FAIL ]; then expected=' (release 1.0, as expected)'; else expected=; fi; \
+	grep -A1 '^ERROR' $(SCAN_DIR)/stitched/shift.log | grep -v 'read and written\|^ *Time:\|^--' | head -20 | sed "s/$$/$$expected/"; \
+	echo "$$watched; $$events; $$(grep -m1 '^capture:' $(SCAN_DIR)/stitched/shift.log)"; \
+	echo "scan pattern of $(SCAN_NETLIST): $$verdict, $$passed of 20 chains, macros idle $$idle$$expected, exit $$code, $$collisions macro collisions, $$(( $$(date +%s) - start )) s"; \
+	if [ $(SCAN_MACROS_IDLE) = release-1.0 ] && [ $$idle = pass ]; then echo "the macros stay idle, so this netlist is past release 1.0: run with SCAN_MACROS_IDLE=required"; fi; \
+	[ $$verdict = pass ] || exit 1
+	$(if $(SCAN_VCD),@LC_ALL=C grep -v '^r' $(SCAN_VCD).raw > $(SCAN_VCD) && rm $(SCAN_VCD).raw && ls -l $(SCAN_VCD))
+
+	@start=$$(date +%s); \
 	if cmp -s $(SCAN_DIR)/stitched/netlist.v $(SCAN_DIR)/broken/netlist.v; then echo "broken case: the edit found no scan_in[5]"; exit 1; fi; \
 	$(call scan_shift,$(SCAN_DIR)/broken); \
 	grep '^FAIL' $(SCAN_DIR)/broken/chains.txt | sed 's/$$/ (broken case, as expected)/'; \
-	grep 'FAIL' $(SCAN_DIR)/broken/shift.log | grep -v '^SCAN' | sed 's/^ERROR: [^ ]* //; s/$$/ (broken case, as expected)/'; \
-	echo "scan shift of the broken copy: $$verdict, $$(( $$(date +%s) - start )) s"; \
-	[ $$verdict = FAIL ] || { echo "scan check passed a netlist with chain 5 cut"; exit 1; }
+	grep '^ERROR.*chain [0-9]*: FAIL' $(SCAN_DIR)/broken/shift.log | sed 's/^ERROR: [^ ]* //; s/$$/ (broken case, as expected)/'; \
+	echo "scan pattern of the copy with scan_in[5] cut: $$verdict, $$passed of 20 chains, $$(( $$(date +%s) - start )) s"; \
+	[ $$chains = FAIL ] && grep -q '^ERROR.*chain 5: FAIL' $(SCAN_DIR)/broken/shift.log \
+		|| { echo "scan check passed a netlist with chain 5 cut"; exit 1; }
+
+	@if [ $(SCAN_MACROS_IDLE) = release-1.0 ]; then \
+		echo "clock gate case skipped: in release 1.0 every macro clock gate already takes scan_en"; exit 0; fi; \
+	start=$$(date +%s); \
+	if cmp -s $(SCAN_DIR)/stitched/netlist.v $(SCAN_DIR)/gate/netlist.v; then echo "clock gate case: the edit changed no SE pin of $(SCAN_GATE)"; exit 1; fi; \
+	$(call scan_shift,$(SCAN_DIR)/gate); \
+	grep -m3 '^ERROR.*with test_mode high$$' $(SCAN_DIR)/gate/shift.log | sed 's/^ERROR: [^ ]* //; s/$$/ (clock gate case, as expected)/'; \
+	echo "$$events (clock gate case)"; \
+	echo "scan pattern of the copy with the SE of $(SCAN_GATE) on scan_en: $$verdict, macros idle $$idle, $$(( $$(date +%s) - start )) s"; \
+	[ $$idle = FAIL ] && grep -qF '$(SCAN_GATE_PIN): edge' $(SCAN_DIR)/gate/shift.log \
+		|| { echo "scan check passed a netlist whose macro clock gate $(SCAN_GATE) opens on scan_en"; exit 1; }
 
 # Reset X
 RESET_X_DIR := $(CHECK_OUT)/reset_x
@@ -71,7 +118,8 @@ if [ $$code = 0 ] && [ "$$(tail -1 $(RESET_X_DIR)/$(1).log)" = "RESET X PASS" ];
 endef
 
 .PHONY: check-reset-x
-check-reset-x: stage-synth $(CHECK_CELLS)
+SYNTH_STAGE ?= stage-synth
+check-reset-x: $(SYNTH_STAGE) $(CHECK_CELLS)
 	@rm -rf $(RESET_X_DIR) && mkdir -p $(RESET_X_DIR)/netlist $(RESET_X_DIR)/broken
 	@cp $(BUILD)/synth/lahr_orb.v $(RESET_X_DIR)/netlist/lahr_orb.v
 	@sed "$(RESET_X_EDIT)" $(RESET_X_BROKEN) > $(RESET_X_DIR)/broken/$(notdir $(RESET_X_BROKEN))
