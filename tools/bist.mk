@@ -11,7 +11,7 @@ define bist_runs
 xargs -P $(BIST_JOBS) -L 1 sh -c 'simulation=$$1; name=$$2; shift 2; \
 	if [ $$simulation = rtl ]; then design="$(BENCH_RTL)"; else design="$(2)"; fi; \
 	start=$$(date +%s%N); \
-	timeout $(BIST_TIME_LIMIT) $(POPPY) sim --timescale 1ns/1ps --threads 1 --seed 1 -nospecify --top $(BENCH_TOP) -I tb \
+	timeout $(BIST_TIME_LIMIT) $(POPPY) sim --timescale 1ns/1ps --threads 1 --seed 1 -nospecify --top $(BENCH_TOP) $(foreach dir,$(BENCH_INC),-I $(dir)) \
 		-v $(CHECK_CELLS) $$design $(CHECK_MACROS) $(BENCH_FILES) "$$@" +period_ns=$(BENCH_PERIOD) \
 		> $(1)/$$simulation/$$name.log 2>&1; \
 	echo $$? $$(( ($$(date +%s%N) - start) / 1000000 )) > $(1)/$$simulation/$$name.status' sh

@@ -7,7 +7,10 @@ THREADS ?= 8
 
 BUILD := build/lahr_orb
 LOGS := $(BUILD)/logs
-RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+DESIGN_JSON ?= design.json
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+# The layout scripts find the databases here
+export FLOW_BUILD_DIR = $(BUILD)
 FLOW_COMMON := flow/settings.tcl flow/load.tcl $(filter-out sdc/lahr_orb_func.sdc sdc/lahr_orb_mbist.sdc sdc/lahr_orb_shift.sdc,$(wildcard sdc/*.sdc))
 
 # run_stage OUTPUT, INPUTS, COMMAND, LOG: runs COMMAND only when the content of
@@ -66,7 +69,8 @@ $(eval $(call layout_stage,fill,4_3_route_repair,5_1_fill))
 # model a corner, each corner in a session of its own
 FINAL_VIEWS = $(BUILD)/final
 .PHONY: view-abstract
-view-abstract: stage-5_1_fill
+FINAL_STAGE ?= stage-5_1_fill
+view-abstract: $(FINAL_STAGE)
 	$(call run_stage,$(FINAL_VIEWS)/lahr_orb.spef,$(BUILD)/5_1_fill.odb flow/abstract.tcl $(FLOW_COMMON),$(LAYPNR) -threads $(THREADS) -exit flow/abstract.tcl,$(LOGS)/abstract.log)
 
 define view_liberty
