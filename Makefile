@@ -3,6 +3,7 @@
 # tools/flow.mk.
 
 include tools/flow.mk
+-include tools/eco.mk
 -include models/models.mk
 -include tools/sim.mk
 
@@ -11,7 +12,7 @@ LEGAL = $(if $(filter 2_3_%,$(PLACED)),--legal)
 
 -include tools/checks.mk
 
-.PHONY: synth floorplan place route gds signoff signoff-timing views check-macro-slack check-utilization early check-floorplan check-cases check-reset equivalence picture drop ci-flow
+.PHONY: synth floorplan place route gds signoff signoff-1.0 signoff-timing views check-macro-slack check-utilization early check-floorplan check-cases check-reset equivalence picture drop ci-flow
 
 synth: stage-synth
 
@@ -27,19 +28,26 @@ route: stage-5_1_fill
 # Final GDS, merged from the final DEF and the cell layouts by KLayout with
 # the platform's layer map. The layout technology file lists the LEFs relative
 # to the DEF's folder, or the merge loses its vias. The register files have no
-# layout and stay empty cells.
+# layout and stay empty cells. The GDS is then written again without time
+# stamps, so that a rebuild gives the same file and the DRC draws bound to its
+# checksum still count.
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FINAL = $(BUILD)/final
 FINAL_LEFS = $(shell echo 'source flow/settings.tcl; puts [join [concat $$tech_lef $$cell_lefs $$macro_lefs]]' | tclsh)
 CELL_GDS = $(shell echo 'source flow/settings.tcl; puts [join [lmap flavor $$vt_flavors { string cat $$platform_dir/gds/asap7sc7p5t_28_$${flavor}_220121a.gds }]]' | tclsh)
 
+# merge_gds FOLDER: FOLDER/lahr_orb.gds from FOLDER/lahr_orb.def
+define merge_gds
+python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	--output $(1)/lahr_orb.lyt --lef-files $(FINAL_LEFS) --reference-dir $(1) && \
+GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=lahr_orb -rd in_def=$(1)/lahr_orb.def \
+	-rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(1)/lahr_orb.gds \
+	-rd tech_file=$(1)/lahr_orb.lyt -r $(FLOW_HOME)/util/def2stream.py && \
+python3 flow/gds_fixed_stamps.py $(1)/lahr_orb.gds
+endef
+
 gds: stage-5_1_fill
-	$(call run_stage,$(FINAL)/lahr_orb.gds,$(FINAL)/lahr_orb.def flow/settings.tcl,\
-		python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-			--output $(FINAL)/lahr_orb.lyt --lef-files $(FINAL_LEFS) --reference-dir $(FINAL) && \
-		GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=lahr_orb -rd in_def=$(FINAL)/lahr_orb.def \
-			-rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(FINAL)/lahr_orb.gds \
-			-rd tech_file=$(FINAL)/lahr_orb.lyt -r $(FLOW_HOME)/util/def2stream.py,$(LOGS)/gds.log)
+	$(call run_stage,$(FINAL)/lahr_orb.gds,$(FINAL)/lahr_orb.def flow/settings.tcl flow/gds_fixed_stamps.py,$(call merge_gds,$(FINAL)),$(LOGS)/gds.log)
 
 # Hand-off views: GDS, abstract, Liberty of each mode at SS and FF,
 # parasitics, the final netlist with its chain file, the standalone
@@ -52,7 +60,7 @@ VIEWS_SIGNOFF ?= build/signoff/lahr_orb
 VIEWS_BUILD ?= $(BUILD)/views
 VIEWS_DEPS ?= gds view-abstract
 -include $(sort $(wildcard views/*.mk))
-views: gds view-abstract $(VIEWS_TARGETS)
+views: $(VIEWS_DEPS) $(VIEWS_TARGETS)
 	@ls $(FINAL)
 
 # Per-macro setup slack of the final database at SS, written to the table in
@@ -71,24 +79,39 @@ check-macro-slack: view-abstract
 
 # Utilization of the outline and SLVT share of the final database, and of a
 # bad one that must fail
-check-utilization: stage-5_1_fill
+check-utilization: $(FINAL_STAGE)
 	python3 signoff/checks/utilization_vt.py --def $(FINAL)/lahr_orb.def --synth $(BUILD)/synth/lahr_orb.v
 	@if python3 signoff/checks/utilization_vt.py --def tests/cases/utilization_vt_bad.def \
 		--synth $(BUILD)/synth/lahr_orb.v > $(LOGS)/utilization_case.txt 2>&1; then \
 		echo "utilization check passed a database over its limits"; exit 1; \
 	else grep -c "^FAIL" $(LOGS)/utilization_case.txt | sed 's/$$/ faults found in the bad database, as expected/'; fi
 
-# Whole sign-off of the final database, about 55 minutes and 10 GB, so only
-# one runs at a time. Then the project's own checks of what it does not
-# judge, the scan shift of the final netlist with its hold, port and clock
-# buffers (CI shifts the placed one), and the hand-off views with their
-# read-back checks. SIGNOFF_ARGS=--record writes the figures to
-# runs/signoff.csv, and RUN names the run in the generated tables.
+# Whole sign-off of release 1.1: release 1.0 rebuilt from the frozen files,
+# the ECO on its routed database, and the sign-off of the ECO's configuration,
+# about 55 minutes and 10 GB, so only one runs at a time. Then the project's
+# own checks of what it does not judge, the scan shift of the final netlist
+# with its capture and macro watch (CI shifts the placed one of release 1.0),
+# and the hand-off views with their read-back checks. SIGNOFF_ARGS=--record
+# writes the figures to runs/signoff.csv, and RUN names the run in the
+# generated tables. The checks of the ECO run in a second make on the ECO's
+# folder and the patched design.
 SIGNOFF_ARGS ?=
-signoff: gds
+ECO_MAKE = $(MAKE) BUILD=build/eco DESIGN_JSON=build/eco/src/design.json FINAL_STAGE=eco-built \
+	SYNTH_STAGE=eco-built VIEWS_DEPS="eco-built view-abstract" VIEWS_SIGNOFF=build/signoff/lahr_orb_eco \
+	BENCH_OUT=build/eco/bench CHECK_OUT=build/eco/verif3 RESET_X_BROKEN=build/eco/src/rtl/orb_tdr.sv CHAIN_MACROS_IDLE=1
+signoff: eco
+	signoff run signoff/lahr_orb_eco.toml --out build/signoff/lahr_orb_eco -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) check-floorplan
+	$(ECO_MAKE) check-macro-slack check-utilization check-reset check-reset-x RUN="$(RUN)" \
+		RESET_NETLIST=build/eco/final/lahr_orb.v RESET_TARGET=eco-built
+	$(ECO_MAKE) check-scan SCAN_NETLIST=build/eco/final/lahr_orb.v SCAN_TARGET=view-abstract
+	$(ECO_MAKE) views RUN="$(RUN)"
+
+# The same for release 1.0 alone, whose configuration stays as it was
+signoff-1.0: gds
 	signoff run signoff/lahr_orb.toml --out build/signoff/lahr_orb -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) check-macro-slack check-utilization check-floorplan check-reset check-reset-x
-	$(MAKE) check-scan SCAN_NETLIST=$(FINAL)/lahr_orb.v SCAN_TARGET=view-abstract
+	$(MAKE) check-scan SCAN_NETLIST=$(FINAL)/lahr_orb.v SCAN_TARGET=view-abstract SCAN_MACROS_IDLE=release-1.0
 	$(MAKE) views RUN="$(RUN)"
 
 # Setup, hold and the electrical limits alone, between layouts
@@ -117,8 +140,10 @@ equivalence: equivalence-run
 # Reset ports act only on their synchronizers (review S5), on the
 # placed netlist and, expected to fail, on a netlist that gates a ready output
 # with a synchronizer stage
-check-reset: stage-$(PLACED)
-	RESET_NETLIST=$(BUILD)/$(PLACED).v sta -no_splash -exit signoff/checks/reset_reach.tcl > $(LOGS)/reset_reach.log 2>&1 \
+RESET_NETLIST ?= $(BUILD)/$(PLACED).v
+RESET_TARGET ?= stage-$(PLACED)
+check-reset: $(RESET_TARGET)
+	RESET_NETLIST=$(RESET_NETLIST) sta -no_splash -exit signoff/checks/reset_reach.tcl > $(LOGS)/reset_reach.log 2>&1 \
 		|| { grep FAIL $(LOGS)/reset_reach.log; exit 1; }
 	@tail -2 $(LOGS)/reset_reach.log
 	@if RESET_NETLIST=tests/cases/reset_reach_bad.v sta -no_splash -exit signoff/checks/reset_reach.tcl > $(LOGS)/reset_reach_case.log 2>&1; then \
@@ -135,7 +160,7 @@ picture: stage-$(PLACED)
 # What CI runs: the flow through global placement and chain stitching, then
 # equivalence, the early sign-off and the floorplan check
 ci-flow:
-	$(MAKE) PLACED=2_2_scan_stitch EQ_STAGE=2_2_scan_stitch check-constraints check-floorplan check-cases check-reset check-scan check-reset-x equivalence early
+	$(MAKE) PLACED=2_2_scan_stitch EQ_STAGE=2_2_scan_stitch SCAN_MACROS_IDLE=release-1.0 check-constraints check-floorplan check-cases check-reset check-scan check-reset-x equivalence early
 
 # Function checks of every landing: the lock, design.json, every bench run on
 # the RTL, the mutants and, from RTL freeze on, coverage
@@ -143,8 +168,13 @@ ci-flow:
 function:
 	signoff run signoff/lahr_orb.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/ci/function
 
+# The bench of release 1.1's patched copy, its test mode run included
+.PHONY: function-eco
+function-eco: eco-source
+	signoff run signoff/lahr_orb_eco.toml --only design,bench -j $(THREADS) --out build/ci/function_eco
+
 # The test command of CI. Every step runs; the last line counts them.
-CI_STEPS = function ci-flow
+CI_STEPS = function function-eco ci-flow
 
 .PHONY: ci
 ci:

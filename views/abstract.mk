@@ -51,12 +51,15 @@ views-abstract-check: $(VIEWS_DEPS)
 	echo "abstract bad cases: edge, layer, ports and buried failed as expected, $$(( $$(date +%s) - start )) s"
 
 # The chain file, its read-back, and the broken netlist of the scan check,
-# on which both the writer and the read-back must fail
+# on which both the writer and the read-back must fail. CHAIN_MACROS_IDLE
+# states in the file that the macros are idle in test mode, which the scan
+# check of the same netlist requires.
+CHAIN_MACROS_IDLE ?=
 views-chains: $(VIEWS_DEPS)
 	@mkdir -p $(ABSTRACT_DIR)/broken
 	@rm -f $(ABSTRACT_CHAINS); start=$$(date +%s); \
 	python3 views/write_chains.py --netlist $(VIEWS_FINAL)/lahr_orb.v \
-		$(if $(ABSTRACT_STITCH_LOG),--stitch-log $(ABSTRACT_STITCH_LOG)) --out $(ABSTRACT_CHAINS) \
+		$(if $(ABSTRACT_STITCH_LOG),--stitch-log $(ABSTRACT_STITCH_LOG)) $(if $(CHAIN_MACROS_IDLE),--macros-idle) --out $(ABSTRACT_CHAINS) \
 		> $(ABSTRACT_DIR)/write_chains.txt 2>&1; code=$$?; \
 	cat $(ABSTRACT_DIR)/write_chains.txt; \
 	python3 signoff/checks/chain_file.py $(ABSTRACT_CHAINS) $(VIEWS_FINAL)/lahr_orb.v \

@@ -67,6 +67,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--stitch-log", help="log of the stitching stage, to cross-check the chains against")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--macros-idle", action="store_true",
+                        help="the netlist holds every macro idle while test_mode is 1, as the scan check has shown")
     arguments = parser.parse_args()
 
     shift_sdc = os.path.join(ROOT, "sdc", "lahr_orb_shift.sdc")
@@ -181,6 +183,14 @@ def main():
         "# Test controls by mode. The capture values are those of shift with scan_en",
         "# at 0. With test_mode at 1 each reset port acts on its domain directly,",
         "# bypassing its synchronizer.",
+    ]
+    if arguments.macros_idle:
+        lines += [
+            "# The register files are idle in shift and capture. With test_mode at 1",
+            "# every macro write and read enable is held low and no macro clock gate",
+            "# opens, so the arrays keep their contents and take no part in a pattern.",
+        ]
+    lines += [
         "modes shift capture function",
     ]
     for port in controls:
