@@ -187,3 +187,87 @@ plusargs), the model or the run record that covers it.
        test enables (``orb_mbist``) and the functional ones (``lahr_orb``).
      - both assertions in every bench run, the select paths in the flow's
        placed timing (run r03)
+
+Changes after the RTL freeze
+----------------------------
+
+The RTL was frozen for release 1.0. A change after that is made as an ECO on
+the routed database of the release, and its plan gets the same review. The
+table below holds the change request C1 and the five cases, E1 to E5, that
+the review of its plan found.
+
+C1 came from the scan shift check of release 1.0's final netlist, which
+reported 1,098 same-edge read and write collisions in the macro models and a
+simulator exit code of 1. Each macro's write and read clock gate took
+``scan_en`` as its test enable, so in shift all 20 macros were clocked every
+cycle with enables, addresses and data that come from scan flops, and in
+each capture pulse a macro whose loaded enable was 1 was written at a random
+address. On a tester that writes random data into the arrays, adds the shift
+power of 20 register files, and makes same-address read and write
+collisions in a two-port register file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - In scan shift every macro is clocked each cycle with enables from scan
+       flops, so the arrays take random writes and two-port collisions, and
+       the shift power includes all 20 register files.
+     - serious
+     - Release 1.1: while ``test_mode`` is 1 every macro enable is forced low
+       before its clock gate and the macro, and the clock gates' test
+       enable is tied low. ``test_mode`` alone is used, since it is 1 in
+       both shift and capture and is static in every timed mode, while
+       ``scan_en`` is 0 in capture.
+     - ``+test=scan_idle``, the scan shift check of the final netlist
+       (``make check-scan``), run r09
+   * - E1
+     - A capture pulse (``scan_en`` at 0, ``test_mode`` at 1) clocks a macro
+       whose loaded enable is 1, so a fix that gates on ``scan_en`` alone
+       still writes the macro once per pattern.
+     - serious
+     - The gating uses ``test_mode``. The bench run and the scan check both
+       pulse capture clocks and watch every macro clock and enable pin.
+     - ``+test=scan_idle``, ``make check-scan`` (capture pulse, 40 clock
+       and 40 enable pins watched)
+   * - E2
+     - The ECO's start database is rebuilt by make. If any frozen input has
+       changed, the rebuilt database is not release 1.0's and the ECO is
+       made on another layout.
+     - serious
+     - ``make eco`` compares the rebuilt final DEF with the SHA-256 of
+       release 1.0's, recorded in the repository, and stops on a
+       difference. The RTL and test change is a patch applied to a copy.
+     - ``make eco``, run r09
+   * - E3
+     - The router moves wires of untouched nets and the clock trunks during
+       an ECO route, and the sign-off's frozen check of the clock tree
+       compares its cells, places and sinks but not its wiring.
+     - serious
+     - The ECO routes in a scratch session where every other net is special
+       and only an obstruction, and splices the new wires into the start
+       DEF. A DEF comparison lists every net whose wiring changed and must
+       equal the changed-net list.
+     - ``eco/def_diff.py`` in ``make eco``, the frozen figures in the
+       ECO's sign-off goals, run r09
+   * - E4
+     - A scan check whose pin names match nothing watches nothing and
+       passes.
+     - moderate
+     - The watched pins are found in the netlist, counted and printed, and
+       the check fails unless all 40 clock and 40 enable pins are found.
+     - ``make check-scan``
+   * - E5
+     - DRC window coverage counted over draws of another GDS makes the
+       changed windows look checked.
+     - moderate
+     - Each draw's folder is bound to the checksum of the GDS it ran on,
+       and only draws of the same GDS count. Every window that the ECO
+       touched must be among them.
+     - ``runs/drc_windows.py`` with the ECO's touched windows, run r09

@@ -291,9 +291,11 @@ are those that the abstract's read-back found in run r07.
      - 0
      -
 
-The abstract blocks M1 to M9 over the whole block apart from the supply
-pins, so the chip routes nothing over it and reaches the pins from outside
-the edge. Inside, the macros keep a halo of 1 um, and the macro row stays
+The abstract obstructs each layer from M1 to M9 over the whole block except
+that layer's own pin shapes, the M4 and M5 signal pins and the M9 supply
+straps. The chip routes nothing over the block, reaches the signal pins from
+outside the edge and the straps from above. M8 has no pins and is obstructed
+whole. Inside, the macros keep a halo of 1 um, and the macro row stays
 5 um from the west and east edges of the core.
 
 Power
@@ -406,11 +408,6 @@ the port budgets count from. The ``mbist`` models equal the ``func`` ones,
 because the two modes differ only in the case analysis on the memory test
 select, which steers paths between registers and the macros, and none from
 or to a port.
-
-The abstract obstructs M8 and M9 too over the whole block, so the M9 supply
-pins lie inside an M9 obstruction of the same area. A tool that refuses to
-connect to a pin inside an obstruction needs the M9 obstruction trimmed
-around the straps.
 
 The macros have typical views only. Every figure of a path into or out of a
 macro, the macros' power, the drop and the Liberty arcs that pass a macro
