@@ -66,8 +66,9 @@ views: $(VIEWS_DEPS) $(VIEWS_TARGETS)
 # Per-macro setup slack of the final database at SS, written to the table in
 # doc/. The check must also refuse constraints that leave no slack.
 RUN ?= unrecorded run
-# The tables that the run itself writes do not count as changes of the tree
-GENERATED_DOCS = doc/macro_slack.rst doc/bist_results.rst
+# The tables and figures that the run itself writes do not count as changes
+# of the tree
+GENERATED_DOCS = doc/macro_slack.rst doc/bist_results.rst runs/signoff.csv
 COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD -- . $(foreach doc,$(GENERATED_DOCS),':!$(doc)') 2>/dev/null || echo ' with uncommitted changes')
 check-macro-slack: view-abstract
 	python3 signoff/checks/macro_slack.py --netlist $(FINAL)/lahr_orb.v --spef $(FINAL)/lahr_orb.spef \

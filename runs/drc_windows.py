@@ -19,6 +19,9 @@ VIAS = [(10 * level + 5, 0) for level in range(2, 8)]
 DRAWN = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 
 
+DESIGN_SHA = None
+
+
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as data:
@@ -92,6 +95,10 @@ def draw_record(folder, files, total):
     inputs = report.get("inputs", {})
     layouts = [path for path in inputs if path.endswith(".gds")]
     designs = [path for path in inputs if path.endswith(".def")]
+    # An ECO's report also names the start DEF of its frozen check. The draw
+    # belongs to the DEF given here if that is among its inputs.
+    if len(designs) > 1 and DESIGN_SHA in [inputs[path] for path in designs]:
+        designs = [path for path in designs if inputs[path] == DESIGN_SHA]
     if len(layouts) != 1 or len(designs) != 1:
         return None, f"its report names {len(layouts)} GDS and {len(designs)} DEF inputs, and one of each is needed"
     return (inputs[layouts[0]], layouts[0], inputs[designs[0]], drc["status"]), None
@@ -165,6 +172,8 @@ def main():
     parser.add_argument("folders", nargs="+", help="the drc folders of the sign-off runs")
     arguments = parser.parse_args()
 
+    global DESIGN_SHA
+    DESIGN_SHA = sha256(arguments.def_file)
     grid = Grid(read_die(arguments.def_file))
     total = grid.columns * grid.lines
     faults = bad_cases(grid, total)
