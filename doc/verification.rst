@@ -90,6 +90,29 @@ The bench has eleven runs, all under 40 seconds together. Each prints
        between adjacent lines of another, with exactly those two fail bits
        set in the second run
 
+Release 1.1 adds one run to the bench of its patched copy (the ECO's patch
+in ``eco/``), which makes twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - run
+     - what it checks
+   * - ``+test=scan_idle``
+     - mixed traffic with every store busy, then 100 at-speed capture cycles
+       (``test_mode`` at 1, ``scan_en`` at 0) and three rounds of shift with a
+       capture pulse on each clock, all with the mesh still offering; the
+       reference model counts every slot whose data shows that a store was
+       written or read while ``test_mode`` was high and prints ``FIGURE
+       macro_test_mode_events`` (must be 0); then a reset of every domain and
+       checked traffic again
+
+The sign-off refuses a bench that reaches inside the design, so this run sees
+a store access only through the data at the link port. A clock edge or an
+enable at a macro that changes no data is seen by the scan pattern check
+below, on the netlist.
+
 The macro models stop a run on a read and write of one line at one edge, and
 the assertion in ``orb_mbist`` stops it if any macro enable is high while the
 settle counter runs. The TAP-side model drives the segment through a TAP
@@ -143,12 +166,17 @@ After the layout
    * - equivalence
      - the final netlist against the synthesized one and against the RTL,
        with scan held off
-   * - scan shift simulation
-     - with ``test_mode`` and ``scan_en`` at 1 and all clocks at 10 ns, a
-       pattern shifted through each of the 20 chains must come out of its
-       ``scan_out`` after exactly the chain's length, with every length at
-       600 or below; on the placed netlist in CI and on the final netlist,
-       with its hold, port and clock buffers, in ``make signoff``
+   * - scan pattern simulation
+     - with ``test_mode`` at 1 and all clocks at 10 ns, a full load of the 20
+       chains, one capture pulse with ``scan_en`` at 0 and the unload; each
+       chain must deliver its pattern after exactly its length (600 or
+       below), the capture must change bits, and the 40 macro clock pins and
+       40 macro enable pins, found in the netlist and counted, must show no
+       edge and no high enable, with no macro collision and exit code 0. On
+       the final netlist in ``make signoff``; on release 1.0's placed netlist
+       in CI, where the macro part must fail (release 1.0 clocks the macros
+       in shift). Bad cases: chain 5 cut, and one macro clock gate's test
+       enable wired back to ``scan_en``
    * - four-state reset check
      - a short simulation in the simulator's four-state mode from an unknown
        start, in which no control output (mesh ready bits,
@@ -215,11 +243,13 @@ What is not covered
 
 * Metastability itself. The crossings are checked for their structure and
   scheme, not simulated with random resolution.
-* ATPG patterns and fault coverage. The shift simulation proves the chains,
-  not the capture. During shift the clock gates pass every clock, so the
-  macros are read and written with whatever the scan flops hold. Their
-  contents are lost, which is harmless, and the shift check counts the
-  models' same-edge reports instead of failing on them.
+* ATPG patterns and fault coverage. The scan pattern simulation proves the
+  chains and that a capture happens, not the captured values. In release
+  1.0 the clock gates pass every clock in shift, so the macros are read and
+  written with whatever the scan flops hold; release 1.1 holds them idle.
+* Macro pins at the RTL. The bench judges store accesses in test mode by
+  the data they carry, so an extra clock edge or a high enable that changes
+  no data is seen only by the scan pattern check of the netlist.
 * Memory faults other than stuck bits and the one adjacent-line coupling
   fault that the bench plants.
 * Table depths other than the one in the RTL. The bench and the models run

@@ -14,3 +14,19 @@ lahr_orb,setup_slack_ns,0.050176
 lahr_orb,synth_cells,39854
 lahr_orb,timed_endpoints,61535
 lahr_orb,wire_length_um,384850
+lahr_orb_eco,bench_bist_cycles,1445
+lahr_orb_eco,bench_macro_test_mode_events,0
+lahr_orb_eco,bench_slots_per_cycle,1
+lahr_orb_eco,cell_area_um2,7219.78
+lahr_orb_eco,core_area_um2,20477.6
+lahr_orb_eco,die_area_um2,21255
+lahr_orb_eco,excepted_endpoints,714
+lahr_orb_eco,exceptions,22
+lahr_orb_eco,hold_slack_ns,0.01036
+lahr_orb_eco,max_delays_ns,0.941
+lahr_orb_eco,period_ns,0.941
+lahr_orb_eco,power_mw,90.1922
+lahr_orb_eco,setup_slack_ns,0.050176
+lahr_orb_eco,synth_cells,39882
+lahr_orb_eco,timed_endpoints,59935
+lahr_orb_eco,wire_length_um,385360
