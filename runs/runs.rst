@@ -101,3 +101,13 @@ Stages that a run did not reach are marked n/r.
      - 0
      - 50,204
      - 7,215
+   * - `r09 <r09_release_1_1.rst>`_
+     - 60119c9
+     - release 1.1, ECO on r08's database: make signoff and the release run, SIGNOFF PASS
+     - +50.2 / +50.2 (sign-off, extracted)
+     - 0
+     - +10.4 at FF
+     - none
+     - 0
+     - 50,263
+     - 7,220
