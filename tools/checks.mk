@@ -30,6 +30,9 @@ SCAN_BROKEN_EDIT := s/(scan_in\[5\])/(1'b0)/
 SCAN_GATE := u_io_payload_3.u_write_clock_gate.u_icg
 SCAN_GATE_EDIT := /\\$(subst .,\.,$(SCAN_GATE)) /,/;/ s/\.SE([^)]*)/.SE(scan_en)/
 SCAN_GATE_PIN := $(firstword $(subst ., ,$(SCAN_GATE))).g_macro.u_macro wclk
+# A macro whose write enable pin is tied high, which only the enable watch sees
+SCAN_ENABLE_MACRO := u_cache_data_6.g_macro.u_macro
+SCAN_ENABLE_EDIT := /\\\\$(subst .,\\.,$(SCAN_ENABLE_MACRO)) /,/;/ s/\\.wen_in([^)]*)/.wen_in(1'b1)/
 # required: the macros must stay idle in test mode. release-1.0: netlists
 # before the test mode gating of the macro enables, whose macros are known to
 # be clocked while shifting, so the idle part must fail there.
@@ -69,11 +72,12 @@ endef
 check-scan: $(SCAN_TARGET) $(CHECK_CELLS)
 	@case "$(SCAN_MACROS_IDLE)" in required | release-1.0) ;; \
 		*) echo "SCAN_MACROS_IDLE is $(SCAN_MACROS_IDLE), not required or release-1.0"; exit 1 ;; esac
-	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)/stitched $(SCAN_DIR)/broken $(SCAN_DIR)/gate
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)/stitched $(SCAN_DIR)/broken $(SCAN_DIR)/gate $(SCAN_DIR)/enable
 	@cp $(SCAN_NETLIST) $(SCAN_DIR)/stitched/netlist.v
 	@cp $(LOGS)/2_2_scan_stitch.log $(SCAN_DIR)/chains.log
 	@sed "$(SCAN_BROKEN_EDIT)" $(SCAN_DIR)/stitched/netlist.v > $(SCAN_DIR)/broken/netlist.v
 	@sed '$(SCAN_GATE_EDIT)' $(SCAN_DIR)/stitched/netlist.v > $(SCAN_DIR)/gate/netlist.v
+	@sed "$(SCAN_ENABLE_EDIT)" $(SCAN_DIR)/stitched/netlist.v > $(SCAN_DIR)/enable/netlist.v
 
 	@start=$$(date +%s); $(call scan_shift,$(SCAN_DIR)/stitched,$(if $(SCAN_VCD),+vcd=$(SCAN_VCD).raw)); \
 	grep -h '^FAIL' $(SCAN_DIR)/stitched/chains.txt $(SCAN_DIR)/stitched/pins.txt; \
@@ -105,6 +109,17 @@ check-scan: $(SCAN_TARGET) $(CHECK_CELLS)
 	echo "scan pattern of the copy with the SE of $(SCAN_GATE) on scan_en: $$verdict, macros idle $$idle, $$(( $$(date +%s) - start )) s"; \
 	[ $$idle = FAIL ] && grep -qF '$(SCAN_GATE_PIN): edge' $(SCAN_DIR)/gate/shift.log \
 		|| { echo "scan check passed a netlist whose macro clock gate $(SCAN_GATE) opens on scan_en"; exit 1; }
+
+	@if [ $(SCAN_MACROS_IDLE) = release-1.0 ]; then \
+		echo "enable case skipped: in release 1.0 the macro enables already follow the scan flops"; exit 0; fi; \
+	start=$$(date +%s); \
+	if cmp -s $(SCAN_DIR)/stitched/netlist.v $(SCAN_DIR)/enable/netlist.v; then echo "enable case: the edit changed no wen_in pin of $(SCAN_ENABLE_MACRO)"; exit 1; fi; \
+	$(call scan_shift,$(SCAN_DIR)/enable); \
+	grep -m2 '^ERROR.*with test_mode high$$' $(SCAN_DIR)/enable/shift.log | sed 's/^ERROR: [^ ]* //; s/$$/ (enable case, as expected)/'; \
+	echo "$$events (enable case)"; \
+	echo "scan pattern of the copy with wen_in of $(SCAN_ENABLE_MACRO) tied high: $$verdict, macros idle $$idle, $$(( $$(date +%s) - start )) s"; \
+	[ $$idle = FAIL ] && grep -qF '$(SCAN_ENABLE_MACRO) wen_in: 1 with test_mode high' $(SCAN_DIR)/enable/shift.log \
+		|| { echo "scan check passed a netlist whose macro $(SCAN_ENABLE_MACRO) has its write enable high in test mode"; exit 1; }
 
 # Reset X
 RESET_X_DIR := $(CHECK_OUT)/reset_x
