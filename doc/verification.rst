@@ -175,8 +175,8 @@ After the layout
        edge and no high enable, with no macro collision and exit code 0. On
        the final netlist in ``make signoff``; on release 1.0's placed netlist
        in CI, where the macro part must fail (release 1.0 clocks the macros
-       in shift). Bad cases: chain 5 cut, and one macro clock gate's test
-       enable wired back to ``scan_en``
+       in shift). Bad cases: chain 5 cut, one macro clock gate's test enable
+       wired back to ``scan_en``, and one macro write enable tied high
    * - four-state reset check
      - a short simulation in the simulator's four-state mode from an unknown
        start, in which no control output (mesh ready bits,

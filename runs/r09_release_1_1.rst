@@ -142,6 +142,11 @@ netlist:
    macro clock edges 4105, enable cycles 0 (0 of them unknown) during one pattern (clock gate case)
    scan pattern of the copy with the SE of u_io_payload_3.u_write_clock_gate.u_icg on scan_en: FAIL, macros idle FAIL, 3 s
 
+After r09 the check gained a third bad case, which only its enable watch
+sees: a copy of the netlist with the write enable pin of
+``u_cache_data_6`` tied high. Run on r09's final netlist, outside the
+release run, it gave 0 clock edges and 2,054 enable cycles and was refused.
+
 Equivalence holds ``scan_en`` at 0, so it cannot tell a clock gate whose
 test enable is ``scan_en`` from one whose test enable is tied low: release
 1.0 passed it with the fault in place. It does compare the gating of the
@@ -396,7 +401,5 @@ proved with ``scan_en`` at 0. New in this release: the scan pattern check
 requires only that the capture changes some bits, not that it gives a
 model's values; the bench sees a macro access in test mode only through the
 data it carries, so a clock edge or a high enable that changes no data is
-seen by the scan pattern check of the netlist alone; the enable part of that
-check has no bad case of its own (its clock gate case raises clock edges,
-not enable cycles); and the ECO's routing keeps the clock nets' double
+seen by the scan pattern check of the netlist alone; and the ECO's routing keeps the clock nets' double
 spacing from M3 up only, which leaves the one place reported above.
