@@ -266,9 +266,10 @@ refused:
    reset X on the netlist: pass, 6939 checks, 0 failed, exit 0, 0 s
    scan pattern of build/eco/final/lahr_orb.v: pass, 20 of 20 chains, macros idle pass, exit 0, 0 macro collisions, 4 s
 
-CI (``.ci/run`` on a clean clone of 98be408 with an empty HOME) passed its
-three steps in 1,289 s, while the release run and DRC draws shared the
-machine; the patched copy's bench took 152 s of it.
+CI (``.ci/run`` on a clean clone with an empty HOME) passed its three steps
+in 1,289 s at 98be408, while the release run and DRC draws shared the
+machine (the patched copy's bench took 152 s of it), and in 867 s at
+4487bd4, with the scan pattern check's enable bad case.
 
 Gain
 ----
@@ -363,24 +364,24 @@ without time stamps, so a rebuild gives the same file: the GDS of this run
    r09 build/signoff/lahr_orb_eco/drc: 47 windows, GDS build/eco/final/lahr_orb.gds at sha256 cb34f0fa7def835a, DEF sha256 2fb93559675f30b0, drc pass
    r09 build/signoff/release/drc: 47 windows, GDS build/eco/final/lahr_orb.gds at sha256 cb34f0fa7def835a, DEF sha256 2fb93559675f30b0, drc pass
    build/signoff/eco_drc_seed1/drc: 47 windows, GDS build/eco/final/lahr_orb.gds at sha256 cb34f0fa7def835a, DEF sha256 2fb93559675f30b0, drc pass
-   ... (seeds 2 to 19 alike, each 47 windows, the same GDS and DEF, drc pass)
-   build/signoff/eco_drc_seed20/drc: 47 windows, GDS build/eco/final/lahr_orb.gds at sha256 cb34f0fa7def835a, DEF sha256 2fb93559675f30b0, drc pass
-   die 288.36 x 73.71 um in 29 x 8 = 232 windows; 186 drawn over 22 runs of this GDS (80%)
-   unchecked windows: 46
+   ... (seeds 2 to 23 alike, each 47 windows, the same GDS and DEF, drc pass)
+   build/signoff/eco_drc_seed24/drc: 47 windows, GDS build/eco/final/lahr_orb.gds at sha256 cb34f0fa7def835a, DEF sha256 2fb93559675f30b0, drc pass
+   die 288.36 x 73.71 um in 29 x 8 = 232 windows; 188 drawn over 26 runs of this GDS (81%)
+   unchecked windows: 44
      row 0 (y 0.00 to 9.21 um): c0r0 c28r0
      row 2 (y 18.43 to 27.64 um): c2r2 c14r2 c19r2
-     row 3 (y 27.64 to 36.85 um): c2r3 c4r3 c9r3 c11r3 c14r3 c16r3 c19r3 c21r3 c24r3 c26r3
+     row 3 (y 27.64 to 36.85 um): c2r3 c9r3 c11r3 c14r3 c16r3 c19r3 c21r3 c24r3 c26r3
      row 4 (y 36.85 to 46.07 um): c0r4 c1r4 c2r4 c4r4 c9r4 c11r4 c14r4 c16r4 c19r4 c21r4 c24r4 c26r4 c28r4
-     row 5 (y 46.07 to 55.28 um): c0r5 c1r5 c2r5 c4r5 c19r5 c24r5 c26r5 c27r5 c28r5
+     row 5 (y 46.07 to 55.28 um): c0r5 c1r5 c2r5 c19r5 c24r5 c26r5 c27r5 c28r5
      row 6 (y 55.28 to 64.50 um): c0r6 c1r6 c24r6 c27r6 c28r6
      row 7 (y 64.50 to 73.71 um): c0r7 c24r7 c27r7 c28r7
-   touched windows: 70, checked 56, unchecked 14
-   FAIL 14 touched windows are unchecked: c0r4 c0r5 c1r4 c1r5 c2r4 c2r5 c4r4 c4r5 c19r5 c24r3 c24r4 c24r5 c26r5 c27r5
+   touched windows: 70, checked 57, unchecked 13
+   FAIL 13 touched windows are unchecked: c0r4 c0r5 c1r4 c1r5 c2r4 c2r5 c4r4 c19r5 c24r3 c24r4 c24r5 c26r5 c27r5
 
 The draws are the sign-off's own in ``make signoff`` and in the release run
-(the same windows) and seeds 1 to 20, each on 4 threads, 15 to 25 minutes
+(the same windows) and seeds 1 to 24, each on 3 or 4 threads, 15 to 25 minutes
 apiece, run beside the other work of the release. The script's exit code is
-1 because 14 touched windows are unchecked: the change asked for all of
+1 because 13 touched windows are unchecked: the change asked for all of
 them, and this is not met.
 
 Every draw passed with no marker beyond the stock rules. The draw weighs

@@ -66,14 +66,14 @@ are estimates.
 | memory test | 20 macros, March C-, within 40,000 cycles | all 20 pass on the RTL and the final netlist, at most 1,445 cycles from the segment's update to done; planted stuck and coupling faults fail exactly their macro; [results](doc/bist_results.rst) | r09, 60119c9 |
 | per-macro slack | non-negative on read and write paths in func and mbist | all 20 met at SS, least +118.9 ps (func write of `u_io_header_0`); [table](doc/macro_slack.rst) | r09, 60119c9 |
 | bench quality | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 100% of lines and branches; 29 of 30 and 18 of 20 | r09, 60119c9 |
-| DRC, LVS, routing | no violation beyond a stock block's | 0 router violations; 0 DRC markers beyond stock rules in the 47 windows drawn, and in 186 of the 232 windows over 22 draws of the release 1.1 GDS; LVS clean | r09, 60119c9 |
+| DRC, LVS, routing | no violation beyond a stock block's | 0 router violations; 0 DRC markers beyond stock rules in the 47 windows drawn, and in 188 of the 232 windows over 26 draws of the release 1.1 GDS; LVS clean | r09, 60119c9 |
 | sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS in `make signoff` (29 checks passed with frozen, goals 17 of 17 items, the record written) and in the release run (30 passed, the record compared); 4 not applicable: no antenna rules in the kit, no rebuilt view, no hardened block, no planted fault | r09, 60119c9 |
 
 Not checked, or estimated: the sign-off's DRC deck runs on a sample of the
-die's windows. Over 22 draws of the release 1.1 GDS it checked
-186 of 232 windows, all clean, and 56 of the 70 windows
-that the ECO touched; the rest, among them 14 touched ones
-(c0r4 c0r5 c1r4 c1r5 c2r4 c2r5 c4r4 c4r5 c19r5 c24r3 c24r4 c24r5 c26r5 c27r5), are unchecked (`runs/r09_release_1_1.rst`). Under the same rule release 1.0's own GDS has
+die's windows. Over 26 draws of the release 1.1 GDS it checked
+188 of 232 windows, all clean, and 57 of the 70 windows
+that the ECO touched; the rest, among them 13 touched ones
+(c0r4 c0r5 c1r4 c1r5 c2r4 c2r5 c4r4 c19r5 c24r3 c24r4 c24r5 c26r5 c27r5), are unchecked (`runs/r09_release_1_1.rst`). Under the same rule release 1.0's own GDS has
 47 checked windows, since the 181 of its record were drawn on r07's GDS file,
 which differs from r08's only in its header time stamps. The kit has no
 antenna rules, every figure that involves the macros rests on their
