@@ -3,7 +3,7 @@
 # tools/flow.mk.
 
 include tools/flow.mk
--include tools/eco.mk
+include releases/releases.mk
 -include models/models.mk
 -include tools/sim.mk
 
@@ -12,7 +12,7 @@ LEGAL = $(if $(filter 2_3_%,$(PLACED)),--legal)
 
 -include tools/checks.mk
 
-.PHONY: synth floorplan place route gds signoff signoff-1.0 signoff-timing views check-macro-slack check-utilization early check-floorplan check-cases check-reset equivalence picture drop ci-flow
+.PHONY: synth floorplan place route gds signoff signoff-timing views check-macro-slack check-utilization early check-floorplan check-cases check-reset equivalence picture drop ci-flow
 
 synth: stage-synth
 
@@ -56,9 +56,9 @@ gds: stage-5_1_fill
 # needs the sign-off of the same database first.
 # Each view's writer and read-back check stands in a fragment in views/.
 VIEWS_FINAL ?= $(FINAL)
-VIEWS_SIGNOFF ?= build/signoff/lahr_orb
+VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)
 VIEWS_BUILD ?= $(BUILD)/views
-VIEWS_DEPS ?= gds view-abstract
+VIEWS_DEPS ?= release-1.1 gds view-abstract
 -include $(sort $(wildcard views/*.mk))
 views: $(VIEWS_DEPS) $(VIEWS_TARGETS)
 	@ls $(FINAL)
@@ -87,41 +87,31 @@ check-utilization: $(FINAL_STAGE)
 		echo "utilization check passed a database over its limits"; exit 1; \
 	else grep -c "^FAIL" $(LOGS)/utilization_case.txt | sed 's/$$/ faults found in the bad database, as expected/'; fi
 
-# Whole sign-off of release 1.1: release 1.0 rebuilt from the frozen files,
-# the ECO on its routed database, and the sign-off of the ECO's configuration,
-# about 55 minutes and 10 GB, so only one runs at a time. Then the project's
-# own checks of what it does not judge, the scan shift of the final netlist
-# with its capture and macro watch (CI shifts the placed one of release 1.0),
-# and the hand-off views with their read-back checks. SIGNOFF_ARGS=--record
-# writes the figures to runs/signoff.csv, and RUN names the run in the
-# generated tables. The checks of the ECO run in a second make on the ECO's
-# folder and the patched design.
+# Whole sign-off of release 2.0, the 1.2 GHz grade: release 1.1 rebuilt from
+# its own commit (the start of the frozen check), the grade's layout to GDS,
+# and the sign-off of the grade's configuration, about an hour and 10 GB, so
+# only one runs at a time. Then the project's own checks of what the sign-off
+# does not judge, the scan pattern of the final netlist with its capture and
+# macro watch (the macros must stay idle), and the hand-off views with their
+# read-back checks. SIGNOFF_ARGS=--record writes the figures to
+# runs/signoff.csv, and RUN names the run in the generated tables.
 SIGNOFF_ARGS ?=
-ECO_MAKE = $(MAKE) BUILD=build/eco DESIGN_JSON=build/eco/src/design.json FINAL_STAGE=eco-built \
-	SYNTH_STAGE=eco-built VIEWS_DEPS="eco-built view-abstract" VIEWS_SIGNOFF=build/signoff/lahr_orb_eco \
-	BENCH_OUT=build/eco/bench CHECK_OUT=build/eco/verif3 RESET_X_BROKEN=build/eco/src/rtl/orb_tdr.sv CHAIN_MACROS_IDLE=1
-signoff: eco
-	signoff run signoff/lahr_orb_eco.toml --out build/signoff/lahr_orb_eco -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) check-floorplan
-	$(ECO_MAKE) check-macro-slack check-utilization check-reset check-reset-x RUN="$(RUN)" \
-		RESET_NETLIST=build/eco/final/lahr_orb.v RESET_TARGET=eco-built
-	$(ECO_MAKE) check-scan SCAN_NETLIST=build/eco/final/lahr_orb.v SCAN_TARGET=view-abstract
-	$(ECO_MAKE) views RUN="$(RUN)"
-
-# The same for release 1.0 alone, whose configuration stays as it was
-signoff-1.0: gds
-	signoff run signoff/lahr_orb.toml --out build/signoff/lahr_orb -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) check-macro-slack check-utilization check-floorplan check-reset check-reset-x
-	$(MAKE) check-scan SCAN_NETLIST=$(FINAL)/lahr_orb.v SCAN_TARGET=view-abstract SCAN_MACROS_IDLE=release-1.0
+SIGNOFF_CONFIG := signoff/lahr_orb_1200.toml
+SIGNOFF_OUT := build/signoff/lahr_orb_1200
+signoff: release-1.1 gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) check-macro-slack check-utilization check-floorplan check-reset check-reset-x RUN="$(RUN)" \
+		RESET_NETLIST=$(FINAL)/lahr_orb.v RESET_TARGET=$(FINAL_STAGE)
+	$(MAKE) check-scan SCAN_NETLIST=$(FINAL)/lahr_orb.v SCAN_TARGET=view-abstract
 	$(MAKE) views RUN="$(RUN)"
 
 # Setup, hold and the electrical limits alone, between layouts
 signoff-timing: gds
-	signoff run signoff/lahr_orb.toml --only slack,electrical --out build/signoff/lahr_orb_timing -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff/lahr_orb_1200_timing -j $(THREADS)
 
 # Constraints and taps of the placed database in every mode
 early: stage-$(PLACED)
-	signoff run signoff/lahr_orb.toml --early $(BUILD)/$(PLACED).def --out build/flow/early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(PLACED).def --out build/flow/early -j $(THREADS)
 
 # Floorplan and scan targets of the placed database and the flow settings
 check-floorplan: stage-$(PLACED)
@@ -158,24 +148,21 @@ picture: stage-$(PLACED)
 	convert $(BUILD)/lahr_orb_placed_full.png -resize 960x -colors 32 $(BUILD)/lahr_orb_placed.png
 	@ls -l $(BUILD)/lahr_orb_placed.png
 
-# What CI runs: the flow through global placement and chain stitching, then
-# equivalence, the early sign-off and the floorplan check
+# What CI runs: the flow at 833 ps through global placement and chain
+# stitching, then equivalence, the early sign-off, the floorplan check and the
+# scan pattern with the macros required idle
 ci-flow:
-	$(MAKE) PLACED=2_2_scan_stitch EQ_STAGE=2_2_scan_stitch SCAN_MACROS_IDLE=release-1.0 check-constraints check-floorplan check-cases check-reset check-scan check-reset-x equivalence early
+	$(MAKE) PLACED=2_2_scan_stitch EQ_STAGE=2_2_scan_stitch check-constraints check-floorplan check-cases check-reset check-scan check-reset-x equivalence early
 
 # Function checks of every landing: the lock, design.json, every bench run on
 # the RTL, the mutants and, from RTL freeze on, coverage
 .PHONY: function
 function:
-	signoff run signoff/lahr_orb.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/ci/function
 
-# The bench of release 1.1's patched copy, its test mode run included
-.PHONY: function-eco
-function-eco: eco-source
-	signoff run signoff/lahr_orb_eco.toml --only design,bench -j $(THREADS) --out build/ci/function_eco
-
-# The test command of CI. Every step runs; the last line counts them.
-CI_STEPS = function function-eco ci-flow
+# The test command of CI. Every step runs; the last line counts them. The
+# release rebuilds run outside it.
+CI_STEPS = function ci-flow
 
 .PHONY: ci
 ci:

@@ -16,14 +16,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "tdr_tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "tdr_tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "apb_rst_n", "active": "low", "sync": false},
-    {"port": "tdr_rst_n", "active": "low", "sync": false}
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tdr_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "lahr_orb_tb",
@@ -37,28 +61,46 @@
       "tb/orb_run_sequences.sv",
       "tb/lahr_orb_tb.sv"
     ],
-    "inc": ["tb"],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=ordering",
-      "+test=conflict",
-      "+test=go_order",
-      "+test=credits",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_tdr",
-      "+test=apb",
-      "+test=bist",
-      "+test=bist_faults +stuck_macro=5 +stuck_line=17 +stuck_bit=3 +stuck_value=0 +coupling_macro=18 +coupling_line=40 +coupling_bit=9 +fault_from_ns=5000"
+      "+test=workload +period_ns=0.833",
+      "+test=ordering +period_ns=0.833",
+      "+test=conflict +period_ns=0.833",
+      "+test=go_order +period_ns=0.833",
+      "+test=credits +period_ns=0.833",
+      "+test=reset_core +period_ns=0.833",
+      "+test=reset_apb +period_ns=0.833",
+      "+test=reset_tdr +period_ns=0.833",
+      "+test=apb +period_ns=0.833",
+      "+test=bist +period_ns=0.833",
+      "+test=bist_faults +stuck_macro=5 +stuck_line=17 +stuck_bit=3 +stuck_value=0 +coupling_macro=18 +coupling_line=40 +coupling_bit=9 +fault_from_ns=5000 +period_ns=0.833",
+      "+test=scan_idle +period_ns=0.833"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/orb_reference_model.sv",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeregfile_32x46"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["sdc/lahr_orb_flow.sdc"]},
-  "goal": {"figure": "bench_slots_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "sdc/lahr_orb_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_slots_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

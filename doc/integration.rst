@@ -172,7 +172,8 @@ first bit of every scan, because that bit ends in position 0 after 22
 shifts. A poll with a 0 there would drop ``start`` and clear ``done``.
 
 A memory test run is driven by test software through the chip's TAP as
-below. Each data-register scan is the usual Capture-DR, 22 shifts of Shift-DR
+below, with ``test_mode`` and ``scan_en`` at 0 throughout. Each
+data-register scan is the usual Capture-DR, 22 shifts of Shift-DR
 and Update-DR with the segment's instruction in the instruction register, so
 that ``tdr_select`` is high. A scan takes about 27 TCK cycles.
 
@@ -235,10 +236,10 @@ Scan
    * - port
      - use
    * - ``scan_en``
-     - shift enable, and the test enable of every clock gate
+     - shift enable of the scan flops
    * - ``test_mode``
      - bypasses the reset synchronizer stages, so each reset port drives its
-       domain's reset directly
+       domain's reset directly, and holds the 20 macros idle
    * - ``scan_in[19:0]``, ``scan_out[19:0]``
      - 20 chains of at most 600 flops
 
@@ -247,6 +248,15 @@ flops of one clock domain (18 for ``clk``, one each for ``apb_clk`` and
 ``tdr_tck``), and there are no lockup latches. Capture patterns should pulse
 one domain's clock at a time, because the domains are timed as
 asynchronous. The macros and the synchronizer flops are not on the chains.
+
+While ``test_mode`` is 1 no macro sees a clock edge and no macro enable is
+high, in shift and in capture alike, so the macros keep their contents and
+draw no clock power. Patterns should treat the macro outputs as unknown.
+The tester must keep ``test_mode`` at 0 for the memory test, which would
+otherwise find every macro idle. Release 1.0 clocked all 20 macros in every
+shift cycle and let a capture pulse write any macro whose enable was 1, and
+release 1.1 changed this after the RTL freeze. After scan test, apply all
+three resets as at power-up before any traffic or memory test run.
 
 The chain file beside the scan-inserted netlist gives, for each chain, its
 ``scan_in`` and ``scan_out`` ports, its clock, its length and its flops in order

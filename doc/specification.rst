@@ -627,8 +627,26 @@ global placement. ``DFFHQx4`` has no scan twin and is not used.
 
 There are 20 chains of at most 600 flops, and no chain mixes clock domains, so
 no lockup latch is needed. The apb_clk and tdr_tck domains get one chain each
-and the core domain the other 18 (see Flop and chain estimates). Each clock
-gate's test enable is ``scan_en``, so every gated flop is clocked during shift.
+and the core domain the other 18 (see Flop and chain estimates).
+
+The macros are held idle whenever ``test_mode`` is 1, in shift and in capture
+alike. Each wrapper forces its write and read enables low, both into its two
+clock gates and into the macro's ``wen_in`` and ``ren_in``, and the clock
+gates' test enable is tied low, so no macro sees a clock edge. Otherwise the
+enables, addresses and data would come from scan flops, all 20 macros would
+be clocked in every shift cycle, and a capture pulse would write whatever was
+shifted in to every macro whose enable happened to be 1. ``test_mode`` is
+used rather than ``scan_en`` because it covers capture as well as shift and
+is static, so every signed-off mode holds it by case analysis. The memory
+test runs with ``test_mode`` at 0, as does functional use, and neither is
+affected.
+
+This is the change of release 1.1, made after the RTL freeze. In release 1.0
+the clock gates took ``scan_en`` as their test enable, so every macro was
+clocked throughout shift. The bench's scan test run raises ``test_mode`` in
+mid-traffic, first for at-speed capture cycles alone and then for shift and
+capture rounds, and fails if any slot shows that a store was written or read
+while ``test_mode`` was high.
 
 Modes and constraints
 ---------------------
@@ -657,8 +675,8 @@ test paths. All three modes are signed off at SS (0.63 V, 100 C) and FF, with
 
 The flow's own constraints (synthesis, placement, clock tree and routing)
 hold none of these. They leave ``scan_en`` and ``test_mode`` free, because with
-``scan_en`` held at 1 the timer passes no edge through the clock gates and the
-shift paths behind them would go unrepaired. They also leave
+``test_mode`` held at 1 the timer passes no edge through the clock gates and the
+paths into the macros would go unrepaired. They also leave
 ``mem_test_select`` free and time its paths with the 8-cycle multicycle of
 the settle counter, with that reason written beside the exception.
 

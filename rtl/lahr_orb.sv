@@ -54,7 +54,7 @@ module lahr_orb #(
 
   localparam int IW = $clog2(CONFLICT_ENTRIES);
 
-  // Scan chains are stitched in the layout, which also connects scan_in.
+  // Scan chains are stitched in the layout, which also connects scan_in and scan_en.
   assign scan_out = '0;
 
   // Resets
@@ -369,7 +369,7 @@ module lahr_orb #(
     .WIDTH(64)
   ) u_io_header_0 (
     .clk               (clk),
-    .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .write_enable      (io_header_write_enable),
     .write_address     (io_write_address),
     .write_data        (io_header_write_data[63:0]),
@@ -388,7 +388,7 @@ module lahr_orb #(
     .WIDTH(64)
   ) u_io_header_1 (
     .clk               (clk),
-    .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .write_enable      (io_header_write_enable),
     .write_address     (io_write_address),
     .write_data        (io_header_write_data[127:64]),
@@ -407,7 +407,7 @@ module lahr_orb #(
     .WIDTH(64)
   ) u_cache_req_store (
     .clk               (clk),
-    .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .write_enable      (cache_req_write_enable),
     .write_address     (cache_req_write_address),
     .write_data        (cache_req_write_data),
@@ -426,7 +426,7 @@ module lahr_orb #(
     .WIDTH(46)
   ) u_cache_rsp_store (
     .clk               (clk),
-    .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .write_enable      (cache_rsp_write_enable),
     .write_address     (cache_rsp_write_address),
     .write_data        (cache_rsp_write_data),
@@ -445,7 +445,7 @@ module lahr_orb #(
     .WIDTH(64)
   ) u_io_payload_0 (
     .clk               (clk),
-    .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .write_enable      (io_payload_write_enable),
     .write_address     (io_write_address),
     .write_data        (io_payload_write_data[63:0]),
@@ -464,7 +464,7 @@ module lahr_orb #(
     .WIDTH(64)
   ) u_cache_data_0 (
     .clk               (clk),
-    .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .write_enable      (cache_data_write_enable),
     .write_address     (cache_data_write_address),
     .write_data        (cache_data_write_data[63:0]),
@@ -483,7 +483,7 @@ module lahr_orb #(
     .WIDTH(64)
   ) u_io_payload_1 (
     .clk               (clk),
-    .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .write_enable      (io_payload_write_enable),
     .write_address     (io_write_address),
     .write_data        (io_payload_write_data[127:64]),
@@ -502,7 +502,7 @@ module lahr_orb #(
     .WIDTH(64)
   ) u_cache_data_1 (
     .clk               (clk),
-    .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .write_enable      (cache_data_write_enable),
     .write_address     (cache_data_write_address),
     .write_data        (cache_data_write_data[127:64]),
@@ -521,7 +521,7 @@ module lahr_orb #(
     .WIDTH(64)
   ) u_io_payload_2 (
     .clk               (clk),
-    .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .write_enable      (io_payload_write_enable),
     .write_address     (io_write_address),
     .write_data        (io_payload_write_data[191:128]),
@@ -540,7 +540,7 @@ module lahr_orb #(
     .WIDTH(64)
   ) u_cache_data_2 (
     .clk               (clk),
-    .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .write_enable      (cache_data_write_enable),
     .write_address     (cache_data_write_address),
     .write_data        (cache_data_write_data[191:128]),
@@ -559,7 +559,7 @@ module lahr_orb #(
     .WIDTH(64)
   ) u_io_payload_3 (
     .clk               (clk),
-    .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .write_enable      (io_payload_write_enable),
     .write_address     (io_write_address),
     .write_data        (io_payload_write_data[255:192]),
@@ -578,7 +578,7 @@ module lahr_orb #(
     .WIDTH(64)
   ) u_cache_data_3 (
     .clk               (clk),
-    .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .write_enable      (cache_data_write_enable),
     .write_address     (cache_data_write_address),
     .write_data        (cache_data_write_data[255:192]),
@@ -597,7 +597,7 @@ module lahr_orb #(
     .WIDTH(64)
   ) u_io_payload_4 (
     .clk               (clk),
-    .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .write_enable      (io_payload_write_enable),
     .write_address     (io_write_address),
     .write_data        (io_payload_write_data[319:256]),
@@ -616,7 +616,7 @@ module lahr_orb #(
     .WIDTH(64)
   ) u_cache_data_4 (
     .clk               (clk),
-    .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .write_enable      (cache_data_write_enable),
     .write_address     (cache_data_write_address),
     .write_data        (cache_data_write_data[319:256]),
@@ -635,7 +635,7 @@ module lahr_orb #(
     .WIDTH(64)
   ) u_io_payload_5 (
     .clk               (clk),
-    .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .write_enable      (io_payload_write_enable),
     .write_address     (io_write_address),
     .write_data        (io_payload_write_data[383:320]),
@@ -654,7 +654,7 @@ module lahr_orb #(
     .WIDTH(64)
   ) u_cache_data_5 (
     .clk               (clk),
-    .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .write_enable      (cache_data_write_enable),
     .write_address     (cache_data_write_address),
     .write_data        (cache_data_write_data[383:320]),
@@ -673,7 +673,7 @@ module lahr_orb #(
     .WIDTH(64)
   ) u_io_payload_6 (
     .clk               (clk),
-    .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .write_enable      (io_payload_write_enable),
     .write_address     (io_write_address),
     .write_data        (io_payload_write_data[447:384]),
@@ -692,7 +692,7 @@ module lahr_orb #(
     .WIDTH(64)
   ) u_cache_data_6 (
     .clk               (clk),
-    .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .write_enable      (cache_data_write_enable),
     .write_address     (cache_data_write_address),
     .write_data        (cache_data_write_data[447:384]),
@@ -711,7 +711,7 @@ module lahr_orb #(
     .WIDTH(64)
   ) u_io_payload_7 (
     .clk               (clk),
-    .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .write_enable      (io_payload_write_enable),
     .write_address     (io_write_address),
     .write_data        (io_payload_write_data[511:448]),
@@ -730,7 +730,7 @@ module lahr_orb #(
     .WIDTH(64)
   ) u_cache_data_7 (
     .clk               (clk),
-    .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .write_enable      (cache_data_write_enable),
     .write_address     (cache_data_write_address),
     .write_data        (cache_data_write_data[511:448]),

@@ -9,7 +9,7 @@ module orb_sram_2p #(
   localparam int AW    = $clog2(DEPTH)
 ) (
   input  logic             clk,
-  input  logic             scan_en,
+  input  logic             test_mode,
 
   input  logic             write_enable,
   input  logic [AW-1:0]    write_address,
@@ -26,17 +26,28 @@ module orb_sram_2p #(
 );
 
   // Test multiplexer
-  logic             macro_write_enable;
+  logic             selected_write_enable;
   logic [AW-1:0]    macro_write_address;
   logic [WIDTH-1:0] macro_write_data;
-  logic             macro_read_enable;
+  logic             selected_read_enable;
   logic [AW-1:0]    macro_read_address;
 
-  assign macro_write_enable = test_select ? test_write_enable : write_enable;
+  assign selected_write_enable = test_select ? test_write_enable : write_enable;
   assign macro_write_address = test_select ? test_address : write_address;
   assign macro_write_data = test_select ? {WIDTH{test_data}} : write_data;
-  assign macro_read_enable = test_select ? test_read_enable : read_enable;
+  assign selected_read_enable = test_select ? test_read_enable : read_enable;
   assign macro_read_address = test_select ? test_address : read_address;
+
+  // Idle in scan test
+  // In shift and capture the enables come from scan flops, and a macro would
+  // be clocked and written with whatever was shifted in. test_mode holds both
+  // enables low at the clock gates and at the macro, and the gates take no
+  // test enable, so no macro sees an edge while test_mode is high.
+  logic macro_write_enable;
+  logic macro_read_enable;
+
+  assign macro_write_enable = selected_write_enable & ~test_mode;
+  assign macro_read_enable = selected_read_enable & ~test_mode;
 
   // Clock gates
   logic write_clock;
@@ -45,14 +56,14 @@ module orb_sram_2p #(
   orb_clock_gate u_write_clock_gate (
     .clk         (clk),
     .enable      (macro_write_enable),
-    .test_enable (scan_en),
+    .test_enable (1'b0),
     .gated_clk   (write_clock)
   );
 
   orb_clock_gate u_read_clock_gate (
     .clk         (clk),
     .enable      (macro_read_enable),
-    .test_enable (scan_en),
+    .test_enable (1'b0),
     .gated_clk   (read_clock)
   );
 

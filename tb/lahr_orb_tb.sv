@@ -8,7 +8,8 @@ module lahr_orb_tb;
 
   // Clocks
   // The three clocks are asynchronous. The slow ones start off the core
-  // clock's edges, and +period_ns sets the core period.
+  // clock's edges, and +period_ns sets the core period. A held clock skips
+  // its rising edges unless a capture pulse is asked for.
   logic clk = 1'b0;
   logic apb_clk = 1'b0;
   logic tdr_tck = 1'b0;
@@ -20,7 +21,10 @@ module lahr_orb_tb;
     core_period_ns = period;
     forever begin
       #(period / 2.0);
-      clk = 1'b1;
+      if (!clocks_held || capture_pulse[0]) begin
+        capture_pulse[0] = 1'b0;
+        clk = 1'b1;
+      end
       #(period - period / 2.0);
       clk = 1'b0;
     end
@@ -30,7 +34,12 @@ module lahr_orb_tb;
     #1.3;
     forever begin
       #(APB_PERIOD_NS / 2.0);
-      apb_clk = ~apb_clk;
+      if (!clocks_held || capture_pulse[1]) begin
+        capture_pulse[1] = 1'b0;
+        apb_clk = 1'b1;
+      end
+      #(APB_PERIOD_NS / 2.0);
+      apb_clk = 1'b0;
     end
   end
 
@@ -38,7 +47,12 @@ module lahr_orb_tb;
     #3.7;
     forever begin
       #(TCK_PERIOD_NS / 2.0);
-      tdr_tck = ~tdr_tck;
+      if (!clocks_held || capture_pulse[2]) begin
+        capture_pulse[2] = 1'b0;
+        tdr_tck = 1'b1;
+      end
+      #(TCK_PERIOD_NS / 2.0);
+      tdr_tck = 1'b0;
     end
   end
 
@@ -79,6 +93,8 @@ module lahr_orb_tb;
   logic         tdr_update;
   logic         tdr_tdi;
   logic         tdr_tdo;
+  logic         scan_en;
+  logic         test_mode;
   logic [19:0]  scan_out;
 
   lahr_orb dut (
@@ -121,8 +137,8 @@ module lahr_orb_tb;
     .tdr_update            (tdr_update),
     .tdr_tdi               (tdr_tdi),
     .tdr_tdo               (tdr_tdo),
-    .scan_en               (1'b0),
-    .test_mode             (1'b0),
+    .scan_en               (scan_en),
+    .test_mode             (test_mode),
     .scan_in               (20'd0),
     .scan_out              (scan_out)
   );
@@ -198,7 +214,9 @@ module lahr_orb_tb;
     .link_slot_data        (link_slot_data),
     .link_slot_sideband    (link_slot_sideband),
     .link_credit_return    (link_credit_return),
-    .link_credit_init      (link_credit_init)
+    .link_credit_init      (link_credit_init),
+    .scan_en               (scan_en),
+    .test_mode             (test_mode)
   );
 
   orb_run_sequences u_sequences (
@@ -206,7 +224,9 @@ module lahr_orb_tb;
     .apb_clk   (apb_clk),
     .tdr_tck   (tdr_tck),
     .rst_n     (rst_n),
-    .apb_rst_n (apb_rst_n)
+    .apb_rst_n (apb_rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode)
   );
 
 endmodule

@@ -66,6 +66,12 @@ package orb_bench_pkg;
   int link_return_delay = 1;
   bit link_returns_during_init = 1'b0;
 
+  // Tester clocks
+  // In a capture the three clocks stop low, and each pulse asked for here
+  // (bit 0 core, 1 APB, 2 TCK) is given at that clock's next rising edge.
+  bit clocks_held = 1'b0;
+  bit [2:0] capture_pulse = 3'b000;
+
   // Run state
   bit bench_armed = 1'b0;
   real core_period_ns = 0.941;

@@ -24,7 +24,10 @@ module orb_reference_model
   input logic [511:0] link_slot_data,
   input logic [31:0]  link_slot_sideband,
   input logic [5:0]   link_credit_return,
-  input logic         link_credit_init
+  input logic         link_credit_init,
+
+  input logic         scan_en,
+  input logic         test_mode
 );
 
   // Latency limits, in core cycles from the transfer
@@ -85,6 +88,20 @@ module orb_reference_model
   longint ready_low_until = -1;
   bit memory_test = 1'b0;
   longint memory_test_quiet_from = 0;
+
+  // Test mode
+  // No store is written or read while test_mode is high, so the data of a
+  // message written or sent then is not checked. Where the write or the read
+  // surely fell in test mode, the right data in its slot counts as an event.
+  // Once scan_en has risen in test mode the block's state is the tester's,
+  // and nothing else is checked until the next core reset.
+  localparam int TEST_MODE_MARGIN = 4;
+  longint test_mode_from[$];
+  longint test_mode_to[$];
+  bit test_mode_before = 1'b0;
+  bit scan_test = 1'b0;
+  int scan_test_slots = 0;
+  int macro_test_mode_events = 0;
 
   // An io request with data leaves its header and its data in consecutive
   // cycles, so awaiting_data names the channel whose data slot is due.
@@ -182,6 +199,42 @@ module orb_reference_model
   function automatic void memory_test_started();
     memory_test = 1'b1;
     memory_test_quiet_from = cycle + MEMORY_TEST_SETTLE;
+  endfunction
+
+  function automatic bit near_test_mode(longint at);
+    foreach (test_mode_from[i]) begin
+      if (at >= test_mode_from[i] - TEST_MODE_MARGIN && (test_mode_to[i] < 0 || at <= test_mode_to[i] + TEST_MODE_MARGIN)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit inside_test_mode(longint at);
+    foreach (test_mode_from[i]) begin
+      if (at >= test_mode_from[i] + TEST_MODE_MARGIN && (test_mode_to[i] < 0 || at <= test_mode_to[i] - TEST_MODE_MARGIN)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Whether the slot differs from the wanted one, where that is an error. The
+  // data and the tag come from the stores, so of a message that met test mode
+  // only the other sideband bits are checked.
+  function automatic bit slot_differs(expected_t entry, logic [511:0] data, logic [31:0] band);
+    bit same;
+    same = link_slot_data === data && link_slot_sideband[17:6] === band[17:6];
+    if (near_test_mode(entry.transfer_cycle) || near_test_mode(cycle)) begin
+      if (same && (inside_test_mode(entry.transfer_cycle) || inside_test_mode(cycle))) begin
+        macro_test_mode_events++;
+        if (trace) begin
+          $display("trace %0d: %s carries its data through test mode", cycle, describe(entry));
+        end
+      end
+      return {link_slot_sideband[31:18], link_slot_sideband[5:0]} !== {band[31:18], band[5:0]};
+    end
+    return !same || link_slot_sideband !== band;
   endfunction
 
   function automatic string describe(expected_t entry);
@@ -560,7 +613,7 @@ module orb_reference_model
       check_release(index, 1'b1);
     end
     if (awaiting_data == channel) begin
-      if (link_slot_data !== entry.second_data || link_slot_sideband !== entry.second_sideband) begin
+      if (slot_differs(entry, entry.second_data, entry.second_sideband)) begin
         bench_error($sformatf("cycle %0d: data slot of %s differs: sideband 0x%08h, expected 0x%08h%s",
                               cycle, describe(entry), link_slot_sideband, entry.second_sideband,
                               link_slot_data !== entry.second_data ? ", data differs" : ""));
@@ -570,7 +623,7 @@ module orb_reference_model
       return;
     end
 
-    if (link_slot_data !== entry.first_data || link_slot_sideband !== entry.first_sideband) begin
+    if (slot_differs(entry, entry.first_data, entry.first_sideband)) begin
       bench_error($sformatf("cycle %0d: slot of %s differs: sideband 0x%08h, expected 0x%08h%s",
                             cycle, describe(entry), link_slot_sideband, entry.first_sideband,
                             link_slot_data !== entry.first_data ? ", data differs" : ""));
@@ -633,6 +686,47 @@ module orb_reference_model
     end
   endfunction
 
+  // Slots in scan test follow the channel and the data slot bit of their
+  // sideband, and only their data is looked at.
+  function automatic void take_scan_slot();
+    int channel;
+    int index;
+    expected_t entry;
+    channel = int'(link_slot_sideband[3:1]);
+    if (channel >= CHANNELS) return;
+    index = head_index(channel);
+    if (index < 0) return;
+    entry = expected[index];
+    if (entry.first_sent) begin
+      void'(slot_differs(entry, entry.second_data, entry.second_sideband));
+      channel_count[channel]--;
+      expected.delete(index);
+    end else begin
+      void'(slot_differs(entry, entry.first_data, entry.first_sideband));
+      if (entry.two_slots) begin
+        expected[index].first_sent = 1'b1;
+      end else begin
+        channel_count[channel]--;
+        expected.delete(index);
+      end
+    end
+  endfunction
+
+  task automatic scan_test_cycle();
+    take_transfers(cycle - 1);
+    if (link_slot_valid === 1'b1) begin
+      scan_test_slots++;
+      take_scan_slot();
+    end
+
+    // The test ends with a core reset, applied before test_mode falls.
+    if (test_mode === 1'b0 && link_credit_init === 1'b1) begin
+      scan_test = 1'b0;
+      reset_fall_cycle = -1;
+      awaiting_data = -1;
+    end
+  endtask
+
   // Per cycle
   // Inputs seen at the falling edge are those sampled at the edge that closed
   // the previous cycle, because the drivers change them only after this point.
@@ -642,7 +736,22 @@ module orb_reference_model
     io_ready_now = mesh_io_ready;
     cache_ready_now = {mesh_cache_data_ready, mesh_cache_rsp_ready, mesh_cache_req_ready};
 
-    if (bench_armed) begin
+    // Test mode windows
+    if (bench_armed && test_mode === 1'b1 && !test_mode_before) begin
+      test_mode_from.push_back(cycle - 1);
+      test_mode_to.push_back(-1);
+    end
+    if (bench_armed && test_mode !== 1'b1 && test_mode_before) begin
+      test_mode_to[test_mode_to.size() - 1] = cycle - 2;
+    end
+    test_mode_before = bench_armed && test_mode === 1'b1;
+    if (bench_armed && test_mode === 1'b1 && scan_en === 1'b1) begin
+      scan_test = 1'b1;
+    end
+
+    if (scan_test) begin
+      scan_test_cycle();
+    end else if (bench_armed) begin
       take_transfers(cycle - 1);
       take_returns(cycle - 1);
 

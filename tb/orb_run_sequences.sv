@@ -7,7 +7,9 @@ module orb_run_sequences
   input  logic apb_clk,
   input  logic tdr_tck,
   output logic rst_n,
-  output logic apb_rst_n
+  output logic apb_rst_n,
+  output logic scan_en,
+  output logic test_mode
 );
 
   localparam real WATCHDOG_NS = 60000.0;
@@ -23,6 +25,8 @@ module orb_run_sequences
   initial begin
     rst_n = 1'b0;
     apb_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
   end
 
   // Time and cycles
@@ -1351,6 +1355,96 @@ module orb_run_sequences
   endtask
 
   // ------------------------------------------------------------------
+  // scan_idle: scan test in mid-traffic, then a reset and traffic again
+  // A capture as the tester gives it: the clocks stop low, scan_en falls,
+  // each clock gives one pulse in turn, and shift resumes.
+  task automatic capture();
+    @(negedge clk);
+    clocks_held = 1'b1;
+    #1.0;
+    wait (clk === 1'b0 && apb_clk === 1'b0 && tdr_tck === 1'b0);
+    #1.0;
+    scan_en = 1'b0;
+    #1.0;
+    capture_pulse[0] = 1'b1;
+    @(negedge clk);
+    capture_pulse[1] = 1'b1;
+    @(negedge apb_clk);
+    capture_pulse[2] = 1'b1;
+    @(negedge tdr_tck);
+    #1.0;
+    scan_en = 1'b1;
+    #1.0;
+    clocks_held = 1'b0;
+  endtask
+
+  task automatic run_scan_idle();
+    int in_flight;
+    int capture_events;
+
+    // Every store written and read
+    start_feeding(0);
+    core_cycles(300);
+    in_flight = lahr_orb_tb.u_reference.outstanding();
+    bench_check(in_flight > 0, "scan_idle: no message in the block as test_mode rises");
+
+    // At-speed capture cycles in mid-traffic. Without a shift the state stays
+    // the block's own, so the messages taken meanwhile show afterwards whether
+    // the stores were written. The test inputs move a third of a cycle after
+    // the falling edge, as rst_n does.
+    @(negedge clk);
+    #(core_period_ns * 0.3);
+    test_mode = 1'b1;
+    core_cycles(100);
+    #(core_period_ns * 0.3);
+    test_mode = 1'b0;
+    core_cycles(300);
+    capture_events = lahr_orb_tb.u_reference.macro_test_mode_events;
+
+    // Shift and capture rounds, with the mesh still offering
+    #(core_period_ns * 0.3);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      core_cycles(300 + random_below(100));
+      capture();
+    end
+    core_cycles(50);
+    stop_feeding();
+
+    // Out of test mode through a reset of every domain, as after power-on
+    #(core_period_ns * 0.3);
+    scan_en = 1'b0;
+    core_cycles(2);
+    #(core_period_ns * 0.3);
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    core_cycles(8);
+    #(core_period_ns * 0.3);
+    test_mode = 1'b0;
+    clear_offers();
+    $display("scan_idle: %0d messages in the block as test_mode rose, %0d slots in shift and capture",
+             in_flight, lahr_orb_tb.u_reference.scan_test_slots);
+    $display("scan_idle: %0d events around the at-speed capture, %0d in shift and capture", capture_events,
+             lahr_orb_tb.u_reference.macro_test_mode_events - capture_events);
+    $display("FIGURE macro_test_mode_events %0d", lahr_orb_tb.u_reference.macro_test_mode_events);
+    bench_check(lahr_orb_tb.u_reference.macro_test_mode_events == 0,
+                $sformatf("scan_idle: %0d slots carried data that a store took or gave while test_mode was high",
+                          lahr_orb_tb.u_reference.macro_test_mode_events));
+    power_on();
+
+    // Traffic again
+    start_feeding(0);
+    core_cycles(300);
+    stop_feeding();
+    drain("scan_idle, after the scan test");
+    expect_slots("scan_idle");
+    expect_credits("scan_idle");
+    bench_check(lahr_orb_tb.u_reference.resets_seen == 2,
+                $sformatf("scan_idle: %0d resets seen", lahr_orb_tb.u_reference.resets_seen));
+  endtask
+
+  // ------------------------------------------------------------------
   initial begin
     #(WATCHDOG_NS);
     bench_error($sformatf("watchdog: %s still running after %0.0f ns", test_name, WATCHDOG_NS));
@@ -1399,6 +1493,7 @@ module orb_run_sequences
       "apb": run_apb();
       "bist": run_bist();
       "bist_faults": run_bist_faults();
+      "scan_idle": run_scan_idle();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1,54 +1,28 @@
-# Release 1.1: the functional ECO on the routed database of release 1.0. The
-# same locked limits; the design is the patched copy that make eco builds,
-# and the layout is the ECO's. Everything below [files] repeats the release-1.0
-# configuration, which stays as it is.
-include = "signoff/lahr_orb.limits.toml"
-design = "build/eco/src/design.json"
+# Release 2.0, the 1.2 GHz grade: clk at 833 ps in func and mbist, the mesh
+# and link budgets as 40% and 45% of the period, in release 1.1's outline,
+# ports, pins and pin order. The locked limits of the grade, the design of
+# main (release 1.1's change folded in) and the layout of main's flow.
+include = "signoff/lahr_orb_1200.limits.toml"
+design = "design.json"
 
 [files]
-synth = "build/eco/synth/lahr_orb.v"
-def = "build/eco/final/lahr_orb.def"
-gds = "build/eco/final/lahr_orb.gds"
+synth = "build/lahr_orb/synth/lahr_orb.v"
+def = "build/lahr_orb/final/lahr_orb.def"
+gds = "build/lahr_orb/final/lahr_orb.gds"
 
-# Start of the ECO: the final layout of release 1.0, rebuilt by make and
-# checked against its recorded checksum first
+# The grade takes release 1.1's place on the chip: its final layout, rebuilt
+# from its own commit and checked against its recorded checksum by make
+# release-1.1, is the start, and the grade keeps its ports, pins, pin order
+# and outline
 [frozen]
-start = "build/lahr_orb/final/lahr_orb.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["rebuffer2897"]
-reason = "rebuffer2897, a scan enable inverter that fed only the two clock gates of u_cache_data_7, drives nothing once their test enable is tied low, so it is removed"
+start = "build/release-1.1/src/build/eco/final/lahr_orb.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
-# Targets of the ECO: its size, as the ECO script and the DEF comparison of
-# make eco list it (60 new cells, one dead buffer removed, 116 changed nets
-# and the removed buffer's net), and no macro clock edge or enable while
-# test_mode is 1 in the bench
-[[goal]]
-figure = "cells_added"
-min = 60
-max = 60
-
-[[goal]]
-figure = "cells_removed"
-min = 1
-max = 1
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-min = 117
-max = 117
-
+# No macro clock edge or enable while test_mode is 1 in the bench (release
+# 1.1's gain, kept)
 [[goal]]
 figure = "bench_macro_test_mode_events"
 max = 0
-
 [[mode]]
 name = "func"
 sdc = ["sdc/lahr_orb_func.sdc"]

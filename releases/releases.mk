@@ -1,0 +1,33 @@
+# Released layouts, each rebuilt from its own commit. The commit is exported
+# into build/release-VERSION/src (a folder of its own with its own build/),
+# built there with that commit's make at a fixed thread count, and its final
+# DEF is checked against the SHA-256 recorded here in release_VERSION.sha256.
+# A clone without the release's commit stops with a plain message. The
+# release commits are named by hash, since tags do not reach main.
+
+RELEASE_THREADS := 8
+
+release_commit_1.0 := 15af21ab566fad648837d293f53fea199299e2ee
+release_target_1.0 := gds
+release_commit_1.1 := 60119c94e55cf7932f8b97b9fc84afb416c40cbf
+release_target_1.1 := eco
+
+# release_rule VERSION
+define release_rule
+.PHONY: release-$(1)
+release-$(1):
+	@git cat-file -e $$(release_commit_$(1))^{commit} 2>/dev/null || { \
+		echo "release $(1) is commit $$(release_commit_$(1)), which this clone does not hold:"; \
+		echo "clone the repository with its full history (git fetch --unshallow) to rebuild it"; exit 1; }
+	@mkdir -p build/release-$(1)/src
+	@git archive $$(release_commit_$(1)) | tar -x -C build/release-$(1)/src
+	@echo "release $(1): commit $$(release_commit_$(1)) exported to build/release-$(1)/src"
+	$$(MAKE) -C build/release-$(1)/src THREADS=$$(RELEASE_THREADS) $$(release_target_$(1))
+	@cd build/release-$(1)/src && sha256sum --quiet -c $$(CURDIR)/releases/release_$(1).sha256 \
+		|| { echo "release $(1): the rebuilt final DEF is not the released one"; exit 1; }
+	@echo "release $(1): final DEF matches its recorded SHA-256 $$$$(cut -c1-16 releases/release_$(1).sha256)..."
+endef
+$(foreach version,1.0 1.1,$(eval $(call release_rule,$(version))))
+
+# The start of the grade's frozen check
+RELEASE_1.1_DEF := build/release-1.1/src/build/eco/final/lahr_orb.def
