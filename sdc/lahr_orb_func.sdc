@@ -1,6 +1,6 @@
 # Lahr-ORB functional mode
 
-set core_period 941
+set core_period 833
 set apb_period 10000
 set tck_period 20000
 source sdc/lahr_orb_clocks.sdc
@@ -15,8 +15,8 @@ set_case_analysis 0 [get_ports test_mode]
 # timed here.
 set_case_analysis 1 [get_pins {u_mbist.mem_test_select$*/QN}]
 
-set mesh_budget 376
-set link_budget 423
+set mesh_budget [expr {0.40 * $core_period}]
+set link_budget [expr {0.45 * $core_period}]
 set apb_budget 5000
 set tdr_budget 10000
 source sdc/lahr_orb_ports.sdc

@@ -3,7 +3,7 @@
 
 module reset_x_tb;
 
-  localparam real CORE_PERIOD = 0.941;
+  localparam real CORE_PERIOD = 0.833;
   localparam real APB_PERIOD = 10.0;
   localparam real TDR_PERIOD = 20.0;
 

@@ -12,11 +12,12 @@ CLOCK_PORTS = ("clk", "apb_clk", "tdr_tck")
 PERIOD_NAMES = {"clk": "core_period", "apb_clk": "apb_period", "tdr_tck": "tck_period"}
 OUTPUT_LOAD = 10
 
-# Port budgets in ps, from the Lahr-ORB integration notes (Port budgets). In
+# Port budgets in ps, from the Lahr-ORB integration notes (Port budgets): the
+# mesh and link budgets are 40% and 45% of the 833 ps core period. In
 # shift every interface has the tester's 5 ns.
 BUDGETS = {
-    "mesh": {"func": 376, "mbist": 376, "shift": 5000},
-    "link": {"func": 423, "mbist": 423, "shift": 5000},
+    "mesh": {"func": 0.40 * 833, "mbist": 0.40 * 833, "shift": 5000},
+    "link": {"func": 0.45 * 833, "mbist": 0.45 * 833, "shift": 5000},
     "APB": {"func": 5000, "mbist": 5000, "shift": 5000},
     "segment": {"func": 10000, "mbist": 10000, "shift": 5000},
     "scan": {"func": 5000, "mbist": 5000, "shift": 5000},
@@ -24,7 +25,7 @@ BUDGETS = {
 
 # The reset ports have a bound without clock latency in place of a budget,
 # and no hold check.
-RESET_BOUND = 941
+RESET_BOUND = 833
 RESET_CLOCKS = {"rst_n": "clk", "apb_rst_n": "apb_clk", "tdr_rst_n": "tdr_tck"}
 SCAN_CLOCKS = {0: "tdr_tck", 1: "apb_clk"}
 GROUP_ORDER = ["mesh inputs", "mesh outputs", "link inputs", "link outputs", "APB inputs", "APB outputs",
