@@ -41,5 +41,16 @@ if {abs($advance_min - $macro_clock_advance) > $macro_clock_advance_tolerance ||
     error "macro clock advance at FF $advance_min to $advance_max ps, wanted $macro_clock_advance ps"
 }
 
+# and when the enable check of the macro clock gates at SS, whose clock runs
+# early by the advance at SS, keeps less than its least slack
+set gate_enables [get_pins -of_objects [get_cells *.u_*_clock_gate.u_icg] -filter "name == ENA"]
+set gate_path [find_timing_paths -to $gate_enables -path_delay max -scenes slow]
+set gate_slack [get_property $gate_path slack]
+puts [format "slow macro clock gate enable setup slack %.1f ps at %s" $gate_slack \
+    [get_full_name [get_property $gate_path endpoint]]]
+if {[llength $gate_enables] != 40 || $gate_slack < $macro_gate_setup_least} {
+    error "macro clock gate enable check at SS: [llength $gate_enables] gates, slack $gate_slack ps, least $macro_gate_setup_least ps"
+}
+
 write_db $build_dir/3_1_cts.odb
 write_def $build_dir/3_1_cts.def

@@ -1,5 +1,5 @@
 # Static drop on both supply nets at the typical corner, with each macro at its
-# Liberty power plus the specification's 2.5 mW
+# Liberty power plus the specification's 2.85 mW
 
 source flow/settings.tcl
 set drop_db $env(DROP_STAGE)

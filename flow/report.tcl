@@ -35,3 +35,7 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -field
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 >> $report
 if {[info exists env(REPORT_HOOK)]} { source $env(REPORT_HOOK) }
 check_setup -verbose >> $report
+if {[info exists env(REPORT_FACTS)]} {
+    source flow/facts.tcl
+    write_timing_facts $build_dir/facts_${stage}_${mode}_$corner.tsv
+}

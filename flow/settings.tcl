@@ -95,7 +95,7 @@ set strap_pitch_m6 5.4
 set strap_pitch_m7 5.4
 set strap_pitch_m8 10.8
 set strap_pitch_m9 10.8
-set macro_power_mw 2.5
+set macro_power_mw 2.85
 
 # Taps
 set tap_master TAPCELL_ASAP7_75t_R
@@ -121,9 +121,16 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_skew_limit 30
-set macro_clock_advance 60
-set macro_clock_advance_tolerance 15
-set macro_clock_latency_slow -120
+# At 833 ps the advance at FF must lie between about 7 ps (hold into the
+# macros) and about 52 ps (the macro clock gates' enable check at SS, whose
+# own advance is about 1.7 times the FF one), so it is targeted at 30 ps with
+# a tolerance of 8, and the stage also stops when the enable check at SS
+# keeps less than macro_gate_setup_least. r09's tree gave 1.73 times the FF
+# advance at SS, and about 0.93 of the SS latency asked for.
+set macro_clock_advance 30
+set macro_clock_advance_tolerance 8
+set macro_clock_latency_slow -55
+set macro_gate_setup_least 20
 set macro_clock_reach 10
 
 # Timing repair, both corners, and the buffers in front of registers that
