@@ -4,12 +4,18 @@
 ABSTRACT_DIR = $(VIEWS_BUILD)/abstract
 ABSTRACT_CHAINS = $(VIEWS_FINAL)/lahr_orb_scan_chains.txt
 ABSTRACT_STITCH_LOG ?= $(LOGS)/2_2_scan_stitch.log
+# The grade takes release 1.1's place on the chip, so every pin shape of its
+# abstract, the M9 supply straps included, must be where release 1.1's final
+# DEF (rebuilt from its own commit by make release-1.1) has it.
+ABSTRACT_RELEASE_DEF ?= $(RELEASE_1.1_DEF)
 ABSTRACT_CHECK = python3 signoff/checks/abstract_ports.py --def $(VIEWS_FINAL)/lahr_orb.def \
-	--netlist $(VIEWS_FINAL)/lahr_orb.v --gds $(VIEWS_FINAL)/lahr_orb.gds --layer-map $(VIEWS_FINAL)/lahr_orb.lyt
+	--netlist $(VIEWS_FINAL)/lahr_orb.v --gds $(VIEWS_FINAL)/lahr_orb.gds --layer-map $(VIEWS_FINAL)/lahr_orb.lyt \
+	$(if $(ABSTRACT_RELEASE_DEF),--release-def $(ABSTRACT_RELEASE_DEF))
 
 # Bad abstracts: one pin moved to another edge, one moved to another layer,
-# one pin left out, and the M9 obstruction closed over the supply straps by
-# a rectangle of the whole die
+# one pin left out, the M9 obstruction closed over the supply straps by a
+# rectangle of the whole die, and one pin moved by a track along its own edge
+# (in its plan, but not where release 1.1 has it)
 ABSTRACT_EDIT_edge := /^  PIN test_mode$$/,/^  END test_mode$$/{s/LAYER M4/LAYER M5/;s/RECT .*/RECT  200.016 0 200.04 0.084 ;/}
 ABSTRACT_EXPECT_edge := pin test_mode: on the south edge, planned west
 ABSTRACT_EDIT_layer := /^  PIN tdr_tdo$$/,/^  END tdr_tdo$$/s/LAYER M4/LAYER M3/
@@ -18,6 +24,8 @@ ABSTRACT_EDIT_ports := /^  PIN scan_out\[19\]$$/,/^  END scan_out\[19\]$$/d
 ABSTRACT_EXPECT_ports := in the netlist and not the abstract, such as scan_out[19]
 ABSTRACT_EDIT_buried := /^    LAYER M9 ;$$/a\     RECT  0 0 288.36 73.71 ;
 ABSTRACT_EXPECT_buried := 53 pin shapes of 2 pins inside an obstruction of their own layer (M9 53)
+ABSTRACT_EDIT_moved := /^  PIN apb_enable$$/,/^  END apb_enable$$/s/RECT .*/RECT  0 19.152 0.084 19.176 ;/
+ABSTRACT_EXPECT_moved := pin apb_enable: not where the release has it
 
 # abstract_case NAME: the check must fail on the abstract edited by
 # ABSTRACT_EDIT_NAME, and for the reason ABSTRACT_EXPECT_NAME gives
@@ -48,13 +56,14 @@ views-abstract-check: $(VIEWS_DEPS)
 	$(call abstract_case,layer); \
 	$(call abstract_case,ports); \
 	$(call abstract_case,buried); \
-	echo "abstract bad cases: edge, layer, ports and buried failed as expected, $$(( $$(date +%s) - start )) s"
+	$(if $(ABSTRACT_RELEASE_DEF),$(call abstract_case,moved);) \
+	echo "abstract bad cases: edge, layer, ports, buried$(if $(ABSTRACT_RELEASE_DEF), and moved) failed as expected, $$(( $$(date +%s) - start )) s"
 
 # The chain file, its read-back, and the broken netlist of the scan check,
 # on which both the writer and the read-back must fail. CHAIN_MACROS_IDLE
 # states in the file that the macros are idle in test mode, which the scan
 # check of the same netlist requires.
-CHAIN_MACROS_IDLE ?=
+CHAIN_MACROS_IDLE ?= 1
 views-chains: $(VIEWS_DEPS)
 	@mkdir -p $(ABSTRACT_DIR)/broken
 	@rm -f $(ABSTRACT_CHAINS); start=$$(date +%s); \

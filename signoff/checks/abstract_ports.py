@@ -131,6 +131,37 @@ def read_def(path):
                                                      for name, (master, x, y) in macros.items()}
 
 
+def read_def_pins(path):
+    """Every pin shape of a DEF's PINS section, as {pin: {(layer, x0, y0, x1, y1)}} in nm."""
+    text = open(path).read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    if not units or not section:
+        return None
+    scale = 1000 / int(units.group(1))
+    pins = {}
+    for entry in section.group(1).split(";"):
+        if not entry.strip():
+            continue
+        name = re.match(r"\s*- (\S+)", entry)
+        if not name:
+            fail("release", f"release pins: unparsed entry '{entry.strip()[:60]}'")
+            continue
+        shapes = set()
+        for port in entry.split("+ PORT")[1:]:
+            place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", port)
+            if not place or place.group(3) != "N":
+                fail("release", f"release pins: {name.group(1)} has a port without a placement facing N")
+                continue
+            px, py = int(place.group(1)), int(place.group(2))
+            for layer, x0, y0, x1, y1 in re.findall(
+                    r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+                shapes.add((layer, round((px + int(x0)) * scale), round((py + int(y0)) * scale),
+                            round((px + int(x1)) * scale), round((py + int(y1)) * scale)))
+        pins[name.group(1)] = shapes
+    return pins
+
+
 def read_ports(path):
     """Bits of every port of the top module, with their directions."""
     with open(path) as file:
@@ -259,9 +290,12 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--layer-map", required=True, help="KLayout technology file of the GDS merge")
     parser.add_argument("--dump", required=True, help="where the read-back's dump is written")
+    parser.add_argument("--release-def", help="final DEF of the release whose place the block takes: every pin "
+                                              "shape of the abstract, supply straps included, must be that DEF's")
     arguments = parser.parse_args()
 
-    for path in (arguments.lef, arguments.def_path, arguments.netlist, arguments.gds, arguments.layer_map):
+    for path in (arguments.lef, arguments.def_path, arguments.netlist, arguments.gds, arguments.layer_map,
+                 *([arguments.release_def] if arguments.release_def else [])):
         if not os.path.isfile(path):
             fail("read", f"missing input {path}")
     if failures:
@@ -405,6 +439,33 @@ def main():
     for pin in sorted(set(ports) & set(signals)):
         if ports[pin] != signals[pin]["direction"]:
             fail("sets", f"pin {pin}: {signals[pin]['direction']} in the abstract, {ports[pin]} in the netlist")
+
+    # Pins against the release whose place the block takes: the same pins,
+    # each with the same shapes on the same layers at the same places
+    if arguments.release_def:
+        released = read_def_pins(arguments.release_def)
+        if released is None:
+            fail("release", f"no UNITS or PINS section in {arguments.release_def}")
+        else:
+            ours = {pin: {(layer, round(x0 * 1000 / scale), round(y0 * 1000 / scale),
+                           round(x1 * 1000 / scale), round(y1 * 1000 / scale))
+                          for layer, x0, y0, x1, y1 in entry["shapes"]}
+                    for pin, entry in abstract["pins"].items()}
+            for pin in sorted(set(released) - set(ours)):
+                fail("release", f"pin {pin}: in the release and not in the abstract")
+            for pin in sorted(set(ours) - set(released)):
+                fail("release", f"pin {pin}: in the abstract and not in the release")
+            moved = 0
+            for pin in sorted(set(ours) & set(released)):
+                if ours[pin] != released[pin]:
+                    moved += 1
+                    shape = sorted(ours[pin] ^ released[pin])[0]
+                    fail("release", f"pin {pin}: not where the release has it ({len(ours[pin] ^ released[pin])} "
+                                    f"shapes differ, such as {shape[0]} ({shape[1] / 1000:.3f} {shape[2] / 1000:.3f}) "
+                                    f"({shape[3] / 1000:.3f} {shape[4] / 1000:.3f}))")
+            print(f"release pins: {len(released)} pins with {sum(len(shapes) for shapes in released.values())} "
+                  f"shapes in {arguments.release_def}; {moved} differ from the abstract, "
+                  f"{len(set(released) ^ set(ours))} in one only")
 
     # GDS labels against the abstract's pins
     left, bottom, right, top = gds["box"]

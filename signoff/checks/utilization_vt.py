@@ -2,6 +2,7 @@
 """Holds the final database to the outline's utilization and the SLVT share of cells."""
 import argparse
 import glob
+import gzip
 import os
 import re
 import sys
@@ -15,6 +16,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--synth", required=True, help="the synthesized netlist that sized the outline")
 parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
+parser.add_argument("--lib-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lib/NLDM"),
+                    help="the kit's Liberty, for the leakage of each threshold flavour")
+parser.add_argument("--corners", default="TT,SS", help="corners whose leakage is reported")
 arguments = parser.parse_args()
 
 failures = []
@@ -83,6 +87,51 @@ if share > SLVT_SHARE:
     fail(f"SLVT: {100 * share:.1f}% of cells, at most {100 * SLVT_SHARE:.0f}%")
 if not cells:
     fail("no standard cells in the DEF")
+
+# Leakage of the standard cells by threshold flavour, from the kit's Liberty:
+# each cell's leakage is the mean over its listed input states of the sum over
+# its supply pins. The macros' leakage is not in their views, so it is left out.
+FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
+
+
+def cell_leakage(path):
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as file:
+        text = file.read()
+    unit = re.search(r'leakage_power_unit\s*:\s*"?1?(\w+)"?', text)
+    scale = {"pW": 1e-12, "nW": 1e-9, "uW": 1e-6, "mW": 1e-3}.get(unit.group(1) if unit else "", None)
+    if scale is None:
+        fail(f"{os.path.basename(path)}: no leakage_power_unit that the check reads")
+        return {}
+    leakage = {}
+    for block in re.split(r"\n\s*cell\s*\(", text)[1:]:
+        name = re.match(r'\s*"?([\w]+)"?\s*\)', block).group(1)
+        states = {}
+        for value, when in re.findall(r"leakage_power \(\) \{\s*value : ([-0-9.eE+]+);\s*(?:when : \"([^\"]*)\";)?", block):
+            states[when] = states.get(when, 0.0) + float(value) * scale
+        if states:
+            leakage[name] = sum(states.values()) / len(states)
+    return leakage
+
+
+used = set(cells)
+for corner in [corner for corner in arguments.corners.split(",") if corner]:
+    leakage = {}
+    for path in glob.glob(os.path.join(arguments.lib_dir, f"asap7sc7p5t_*_{corner}_nldm_*.lib*")):
+        if "FAKE" in path:
+            continue
+        leakage.update(cell_leakage(path))
+    missing = sorted(master for master in used if master not in leakage)
+    if missing:
+        fail(f"{corner}: no leakage for {len(missing)} masters, such as {', '.join(missing[:3])}")
+        continue
+    by_flavour = {flavour: 0.0 for flavour in FLAVOURS}
+    for master in cells:
+        by_flavour[master.rsplit("_", 1)[1]] += leakage[master]
+    total = sum(by_flavour.values())
+    parts = ", ".join(f"{FLAVOURS[flavour]} {1e6 * watts:.1f} uW" for flavour, watts in by_flavour.items())
+    print(f"leakage {corner}: {1e6 * total:.1f} uW of standard cells ({parts}; SLVT "
+          f"{100 * by_flavour['SL'] / total if total else 0:.1f}% of it)")
 
 print(f"{len(failures)} failures")
 sys.exit(1 if failures else 0)
