@@ -78,6 +78,14 @@ check-macro-slack: view-abstract
 		echo "macro slack check passed constraints that leave no slack"; exit 1; \
 	else grep -c "^FAIL" $(LOGS)/macro_slack_case.txt | sed 's/$$/ faults found with the bad constraints, as expected/'; fi
 
+# Worst paths and path classes of a layout stage in every mode and corner,
+# from the stage's own per-endpoint timing facts (flow/facts.tcl)
+PATHS_OUT ?= $(BUILD)/paths_$(TIMING_STAGE).rst
+.PHONY: stage-paths
+stage-paths: stage-$(TIMING_STAGE)
+	REPORT_FACTS=1 $(MAKE) timing-func timing-mbist timing-shift TIMING_STAGE=$(TIMING_STAGE)
+	python3 runs/path_classes.py $(BUILD) --stage $(TIMING_STAGE) --run "$(RUN)" --out $(PATHS_OUT)
+
 # Utilization of the outline and SLVT share of the final database, and of a
 # bad one that must fail
 check-utilization: $(FINAL_STAGE)
@@ -162,7 +170,7 @@ function:
 
 # The test command of CI. Every step runs; the last line counts them. The
 # release rebuilds run outside it.
-CI_STEPS = function ci-flow
+CI_STEPS = function function-eleven ci-flow
 
 .PHONY: ci
 ci:
@@ -175,3 +183,12 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The mutation and coverage checks on the eleven runs of the locked bench
+# other than credits, which fails at 833 ps (tb/pending); see
+# signoff/lahr_orb_1200-eleven_runs.toml
+.PHONY: function-eleven
+function-eleven:
+	@mkdir -p build/ci
+	python3 signoff/eleven_runs.py --out build/ci/design_eleven_runs.json
+	signoff run signoff/lahr_orb_1200-eleven_runs.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/ci/function_eleven
