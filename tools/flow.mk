@@ -47,7 +47,7 @@ stage-1_1_floorplan: stage-synth
 	$(call run_stage,$(BUILD)/1_1_floorplan.odb,$(BUILD)/synth/lahr_orb.v flow/floorplan.tcl $(FLOORPLAN_HOOK) $(FLOW_COMMON),$(LAYPNR) -threads $(THREADS) -exit flow/floorplan.tcl,$(LOGS)/1_1_floorplan.log)
 
 $(eval $(call layout_stage,macros,1_1_floorplan,1_2_macros))
-$(eval $(call layout_stage,pins,1_2_macros,1_3_pins))
+$(eval $(call layout_stage,pins,1_2_macros,1_3_pins,$(wildcard flow/pins_*.txt)))
 $(eval $(call layout_stage,grid,1_3_pins,1_4_grid))
 $(eval $(call layout_stage,taps,1_4_grid,1_5_taps))
 $(eval $(call layout_stage,scan_swap,1_5_taps,1_6_scan_swap))
