@@ -75,7 +75,28 @@ set_io_pin_constraint -pin_names [port_names apb_*] -region left:*
 set_io_pin_constraint -pin_names [port_names tdr_*] -region left:*
 set_io_pin_constraint -pin_names [concat [port_names scan_*] [port_names test_mode]] -region left:*
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# A grade that takes a released block's place on the chip keeps that
+# release's pins: with a pin file (flow/release_pins.py), every signal pin is
+# placed where the release has it, with its layer and size, and the plan
+# above only stands for the record. Without one, the pins are placed by the
+# plan.
+if {$pin_file ne ""} {
+    set file [open $pin_file]
+    set placed 0
+    foreach line [split [read $file] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lassign $line name layer x0 y0 x1 y1
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -placed_status
+        incr placed
+    }
+    close $file
+    set ports [llength [get_ports *]]
+    puts "placed $placed pins from $pin_file; the netlist has $ports ports"
+    if {$placed != $ports} { error "the pin file has $placed pins and the netlist $ports ports" }
+} else {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 write_db $build_dir/1_3_pins.odb
 write_def $build_dir/1_3_pins.def

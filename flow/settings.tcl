@@ -85,9 +85,11 @@ set channel_least 6.0
 set row_edge_margin 5.0
 set macro_halo 1.0
 
-# Pins
+# Pins. The 1.2 GHz grade keeps release 1.1's pins, from the file that
+# flow/release_pins.py wrote from its final DEF.
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set pin_file flow/pins_release_1_1.txt
 
 # Power grid
 set strap_pitch_m5 5.4
@@ -125,11 +127,13 @@ set clock_skew_limit 30
 # macros) and about 52 ps (the macro clock gates' enable check at SS, whose
 # own advance is about 1.7 times the FF one), so it is targeted at 30 ps with
 # a tolerance of 8, and the stage also stops when the enable check at SS
-# keeps less than macro_gate_setup_least. r09's tree gave 1.73 times the FF
-# advance at SS, and about 0.93 of the SS latency asked for.
+# keeps less than macro_gate_setup_least. The latency asked of the tree at SS
+# was read off the stage itself: on the placement with release 1.1's pins it
+# gave an advance at FF of 16.8 to 28.3 ps at -55 ps and 29.9 to 40.0 ps at
+# -68 ps, and 30.3 to 38.0 ps at -63 ps (run r11's trials).
 set macro_clock_advance 30
 set macro_clock_advance_tolerance 8
-set macro_clock_latency_slow -55
+set macro_clock_latency_slow -63
 set macro_gate_setup_least 20
 set macro_clock_reach 10
 
