@@ -78,7 +78,7 @@ def source(net, alias, driver, cells):
         cell, pins = cells[name]
         if cell.startswith(BUFFERS):
             net = pins.get("A", "")
-        elif cell.startswith("INV"):
+        elif cell.startswith(("INV", "CKINVDC")):
             inversions += 1
             net = pins.get("A", "")
         else:

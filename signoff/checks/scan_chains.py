@@ -7,7 +7,9 @@ import sys
 
 CHAINS = 20
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
-INVERTERS = ("INV", "SDFH")
+# Inverters and buffers by the kit's cell names; the clock inverters
+# (CKINVDC) are inverters too, and repair puts them on data nets as well.
+INVERTERS = ("INV", "CKINVDC", "SDFH")
 BUFFERS = ("BUF", "HB")
 
 failures = []
