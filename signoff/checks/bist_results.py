@@ -398,7 +398,8 @@ page += [
     "sets ``start`` to the first capture that shows ``done``, and takes the",
     "smaller of two runs polled at different phases. It includes the",
     "synchronizer of ``done`` and the wait for the next poll, which can be up to",
-    "one scan of the segment (26 TCK cycles, about 550 core cycles).",
+    "one scan of the segment (26 TCK cycles, 520 ns: about 624 core cycles at",
+    "833 ps, 553 at the 941 ps of releases 1.0 and 1.1).",
     "",
 ]
 page += list_table(
