@@ -271,3 +271,75 @@ collisions in a two-port register file.
        and only draws of the same GDS count. Every window that the ECO
        touched must be among them.
      - ``runs/drc_windows.py`` with the ECO's touched windows, run r09
+
+Release 1.1's ECO scripts (``eco/``) and ``make eco`` stand at its commit
+60119c9; main rebuilds release 1.1 with ``make release-1.1``, which exports
+that commit and runs its ``make eco`` there.
+
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+The plan of the grade (the architecture, Release 2.0) was reviewed the same
+way, and G1 to G4 are its cases. The runs named are r10 (first placement at
+833 ps) and r12 (the release run of the grade, whose layout is byte for
+byte that of its first clean run r11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - Folding release 1.1 into ``rtl/`` and ``tb/`` makes ``make eco``
+       rebuild release 1.0 from RTL that already holds the test-mode gating,
+       so its DEF checksum differs and the start stops; with release 1.1's
+       bench at ``tb/``, ``eco/change.patch`` is refused as already applied.
+       Release 1.1's final DEF is then never built, the grade's frozen start
+       is missing, and only a prefix of its checksum is recorded. SDC and
+       flow settings edited for 833 ps break release 1.0 the same way.
+     - serious
+     - Each release is rebuilt from its own commit, exported into
+       ``build/release-VERSION/src`` with ``git archive`` and built there by
+       that commit's make; its final DEF is checked against a SHA-256
+       recorded on main in ``releases/``. Release 1.1's full checksum
+       (``2fb93559...``) was taken from r09's clean rebuild and matched by
+       the export. A clone without the commits stops with a plain message.
+       ``design.json`` is folded too; the ECO scripts leave main.
+     - ``make release-1.0`` and ``make release-1.1`` (both matched their
+       checksums; release 1.1 again in r12's clean clone), the frozen check
+       of r12 with release 1.1's rebuilt DEF as its start
+   * - G2
+     - A mesh budget written as 333 ps is 0.2 ps short of 40% of 833 ps, so
+       the sign-off's budget item fails on every mesh port.
+     - minor
+     - The SDC writes the budgets as ``0.40 * $core_period`` and
+       ``0.45 * $core_period`` (333.2 and 374.85 ps); the Liberty read-back
+       uses the same products.
+     - the sign-off's sdc item of r12, ``make views`` (Liberty and SDC
+       read-backs) of r12
+   * - G3
+     - The clock-tree stage accepts an advance within 15 ps of its target at
+       FF; the SS advance moves about 1.7 times as much, so a tree 10 ps late
+       at FF moves the SS clock-gate check by about 17 ps, to about -29 ps,
+       unseen by the stage.
+     - minor
+     - Target 30 ps at FF with a tolerance of 8 ps, and the stage also stops
+       when the macro clock gates' enable check at SS keeps less than 20 ps
+       (``flow/cts.tcl``).
+     - the clock-tree stage log of r12 (advance 30.3 to 38.0 ps at FF, gate
+       enable slack 50.0 ps at SS; ``tools/logs/cts.txt``), the clock
+       gating class of the path classes (+150.6 ps at SS, ``runs/r11_paths.rst``)
+   * - G4
+     - Listing duplicated line-address registers under ``[[retimed]]`` leaves
+       the compare they feed to random runs, which never make a 46-bit match,
+       so a miswired copy passes.
+     - minor
+     - Duplicated registers get no exception, since the rtl check proves
+       clones; only registers that synthesis itself moves are listed. The
+       grade needed no duplication and synthesis moves no register, so the
+       configuration has no ``[[retimed]]`` entry.
+     - the sign-off's rtl and equiv items of r12

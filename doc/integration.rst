@@ -1,6 +1,9 @@
 Lahr-ORB integration notes
 ==========================
 
+These notes are those of release 2.0, the 1.2 GHz grade. Where releases 1.0
+and 1.1 (1.0625 GHz) differ, the section Grades below says how.
+
 Lahr-ORB sits in a 4:1 strip between the mesh stop on its north edge and the
 link layer on its south edge, one instance per x16 CXL port. It is a flat
 hard block with 20 register-file macros inside. Its ports, registers and
@@ -20,7 +23,7 @@ Clocks
      - source
      - notes
    * - ``clk``
-     - 1.0625 GHz
+     - 1.2 GHz (833 ps)
      - the chip's core clock, shared with the mesh stop and link layer
        registers
      - enters at the middle of the north edge
@@ -82,19 +85,20 @@ flop and about 40 um of wire in the neighbour.
      - budget
      - the neighbour must meet
    * - mesh inputs
-     - 376 ps
-     - launch, wire and buffering to the block's pin within 376 ps of the edge
+     - 333.2 ps
+     - launch, wire and buffering to the block's pin within 333.2 ps of the
+       edge (40% of the core period)
    * - mesh outputs (ready)
-     - 376 ps
+     - 333.2 ps
      - from the block's pin to its own register, setup included, within
-       376 ps
+       333.2 ps
    * - link slot and ``link_credit_init``
-     - 423 ps
+     - 374.85 ps
      - from the block's pin to its own register, setup included, within
-       423 ps
+       374.85 ps (45% of the core period)
    * - ``link_credit_return``
-     - 423 ps
-     - launch and wire to the block's pin within 423 ps
+     - 374.85 ps
+     - launch and wire to the block's pin within 374.85 ps
    * - APB
      - 5 ns
      - against ``apb_clk`` at the block's boundary
@@ -205,13 +209,16 @@ that ``tdr_select`` is high. A scan takes about 27 TCK cycles.
      - scan in ``start`` at 0, then apply a core reset before any traffic
      - ``done`` and the fail bits clear, and the queues start empty
 
-The run itself takes about 1,310 core cycles (1.23 us). The bench measures at
-most 1,445 core cycles from the Update-DR of step 3 to the first poll that
-captures ``done`` at 1, which includes the synchronizers and the wait for the
-next poll (see the memory test results page). Software should therefore
-first poll after 1.5 us (75 TCK cycles at 50 MHz) and treat a run as failed
-if ``done`` is still 0 after 40,000 core cycles (37.6 us, about 1,900 TCK
-cycles), the specification's limit for a run.
+The run itself takes about 1,310 core cycles (1.09 us at 833 ps, 1.23 us at
+941 ps). The bench measures at most 1,633 core cycles at 833 ps (1,445 at
+941 ps) from the Update-DR of step 3 to the first poll that captures
+``done`` at 1, which includes the synchronizers and the wait for the next
+poll, both of which take the same time at either grade and so more core
+cycles at 833 ps (see the memory test results page). Software should
+therefore first poll after 1.5 us (75 TCK cycles at 50 MHz) and treat a run
+as failed if ``done`` is still 0 after 40,000 core cycles (33.3 us at
+833 ps, about 1,670 TCK cycles; 37.6 us and about 1,900 TCK at 941 ps), the
+specification's limit for a run.
 
 A reset during a run has these effects.
 
@@ -271,7 +278,8 @@ Pins and keep-outs
 
 The block is 288.36 x 73.71 um. Its 1,949 signal pins stand on three edges,
 one pin a port, as the Lahr-ORB interface gives them by group. The counts
-are those that the abstract's read-back found in run r07.
+are those that the abstract's read-back found in run r07 and again in run
+r12, whose every pin shape equals release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -320,11 +328,62 @@ routing layer over the block. The chip's grid must connect to every M9
 strap, from above or by abutment at the edges.
 
 The block holds its own static drop to 3% per rail, measured from its M9
-straps on the workload with each macro's Liberty power plus 2.5 mW. The
-sign-off of run r07 reads 0.86% (6.0 mV) at 90.2 mW, with the supplies ideal
-at the straps. That 3% is the block's share of the chip's limit. The drop in the
+straps on the workload with each macro's Liberty power plus 2.85 mW. The
+sign-off of run r12 reads 0.87% (6.1 mV) at 102.1 mW at 833 ps (run r07,
+at 941 ps: 0.86%, 6.0 mV at 90.2 mW), with the supplies ideal at the
+straps. That 3% is the block's share of the chip's limit. The drop in the
 chip's grid down to the straps adds to it, and the chip must budget its own
 share so that the sum stays within the chip's limit.
+
+Grades
+------
+
+Release 2.0 takes release 1.1's place on the chip: the same outline
+(288.36 x 73.71 um), the same 1,951 pins with the same shapes, layers and
+order, and the same M9 supply straps. The sign-off's frozen check compares
+ports, pins, pin order and outline with release 1.1's rebuilt final DEF, and
+the abstract's read-back compares every pin shape with it. A chip that used
+release 1.1 swaps the abstract and the timing views and nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - releases 1.0 and 1.1
+     - release 2.0
+   * - ``clk``
+     - 1.0625 GHz (941 ps)
+     - 1.2 GHz (833 ps)
+   * - mesh budgets
+     - 376 ps
+     - 333.2 ps (40% of the period)
+   * - link budgets
+     - 423 ps
+     - 374.85 ps (45% of the period)
+   * - APB, segment, scan shift
+     - 5 ns, 10 ns, 5 ns at 100 MHz
+     - the same
+   * - macro power counted for the drop
+     - 2.5 mW a macro
+     - 2.85 mW a macro
+   * - macro clock advance at FF
+     - about 60 ps
+     - about 30 ps
+   * - timing views
+     - Liberty of each mode at SS and FF at 941 ps
+     - Liberty of each mode at SS and FF at 833 ps, with the new insertion
+       delay (Hand-off views)
+   * - function, ports, registers, scan chains, memory test
+     - release 1.1's (release 1.0 clocks the macros in scan test)
+     - release 1.1's, cycle for cycle at the ports
+   * - outline, pins, straps, abstract
+     - the same
+     - the same
+
+The grade is built from main; releases 1.0 and 1.1 are rebuilt from their own
+commits (``make release-1.0``, ``make release-1.1``), each checked against
+the SHA-256 of its final DEF recorded in ``releases/``.
 
 Hand-off views
 --------------
@@ -358,7 +417,9 @@ is read back there by a check of its own.
    * - block abstract (LEF)
      - ``lahr_orb.lef``
      - ``make views``
-     - OpenROAD: size, pin edges and layers, supply pins, obstructions
+     - OpenROAD: size, pin edges and layers, supply pins, obstructions,
+       and every pin shape, supply straps included, against release 1.1's
+       rebuilt final DEF
    * - Liberty
      - ``lahr_orb_MODE_CORNER.lib`` for ``func``, ``mbist`` and ``shift``
        at SS and FF
@@ -412,9 +473,13 @@ or its figures differ from the block's.
 * Read the reset ports' arcs as presence only. Their one-period bound
   without clock latency becomes a setup arc against ``clk`` in the model.
 
-The models' ``clk`` insertion delay is that of the latest register, 282.1 ps
-at SS and 166.1 ps at FF, which is 14 and 8 ps after the mean arrival that
-the port budgets count from. The ``mbist`` models equal the ``func`` ones,
+In run r12 the models' clock tree paths of ``clk`` (``min_clock_tree_path``
+and ``max_clock_tree_path``, rising edge at the smallest input slew of
+their tables) run from 161.2 to 237.8 ps at SS and from 95.9 to 143.2 ps at
+FF. The port budgets count from the mean arrival at the port registers,
+238.7 ps at SS and 141.9 ps at FF in the sign-off, and the read-back clocks
+each neighbour at that reference register's edge, 245.6 ps late and
+210.6 ps early at SS, 146.8 and 126.9 ps at FF. The ``mbist`` models equal the ``func`` ones,
 because the two modes differ only in the case analysis on the memory test
 select, which steers paths between registers and the macros, and none from
 or to a port.

@@ -7,10 +7,13 @@ PCIe and the conflict rule ask for, and hands it to the link layer as one
 64-byte slot per core cycle. That is 68 GB/s against the port's 64 GB/s, so
 the block has a little headroom and must sustain at least 0.95 slots per
 cycle on a mixed workload. It is one flat block (``lahr_orb``) in ASAP7 with
-20 two-port register-file macros, clocked at 1.0625 GHz (941 ps), with memory
-BIST and full scan. It measures about 39,900 standard cells after synthesis
-and about 50,200 once placed with its clock, port and hold buffers, against
-the first estimate of 50,000 (see Conflict table depth below).
+20 two-port register-file macros, with memory BIST and full scan. Release
+2.0, the 1.2 GHz grade that this page describes, is clocked at 833 ps;
+releases 1.0 and 1.1 are clocked at 1.0625 GHz (941 ps) and otherwise the
+same block (see The 1.2 GHz grade below). At 833 ps it measures about 40,400
+standard cells after synthesis and about 52,700 once placed with its clock,
+port and hold buffers (run r12), against the first estimate of 50,000 (see
+Conflict table depth below).
 
 What the neighbours see at the ports and registers is given in the Lahr-ORB
 interface page. This page explains how the block produces it. Sizes and
@@ -371,7 +374,7 @@ Clocks and resets
      - period
      - domain
    * - ``clk``
-     - 941 ps
+     - 833 ps (941 ps in releases 1.0 and 1.1)
      - core (queues, table, arbiter, memory test, core-side registers)
    * - ``apb_clk``
      - 10 ns
@@ -660,10 +663,10 @@ Modes and constraints
      - clocks
    * - ``func``
      - ``scan_en`` = 0, ``test_mode`` = 0, ``mem_test_select`` = 0
-     - 941 ps, 10 ns, 20 ns
+     - 833 ps, 10 ns, 20 ns
    * - ``mbist``
      - ``scan_en`` = 0, ``test_mode`` = 0, ``mem_test_select`` = 1
-     - 941 ps, 10 ns, 20 ns
+     - 833 ps, 10 ns, 20 ns
    * - ``shift``
      - ``scan_en`` = 1, ``test_mode`` = 1
      - all three at 10 ns
@@ -784,17 +787,25 @@ the cycle before the read.
 Macro clock advance
 ~~~~~~~~~~~~~~~~~~~
 
-The macro clock pins take a branch of their own, built to arrive about 60 ps
-ahead of the register clock pins beside them. Each macro needs 55 ps of
-derated hold plus 8 ps of hold uncertainty, and with the launching register
-clocked 60 ps later, its own clock-to-output covers the rest. That saves a
-hold buffer on each of about 1,600 timed macro inputs and gives the read path
-the same margin.
+The macro clock pins take a branch of their own, built to arrive ahead of the
+register clock pins beside them: about 30 ps at FF in the 1.2 GHz grade,
+60 ps in releases 1.0 and 1.1. Each macro needs 55 ps of derated hold plus
+8 ps of hold uncertainty, and with the launching register clocked later by
+the advance, its own clock-to-output covers the rest. That saves a hold
+buffer on each of about 1,600 timed macro inputs and gives the read path the
+same margin.
 
 The advance is a difference of insertion delays and scales with the corner.
-Set at SS it would shrink to about 36 ps at FF, where hold is judged, so it is
-set at FF. At SS it grows to about 100 ps, which the read path gains and the
-paths into the macros lose (see Timing budgets).
+Hold into the macros is judged at FF, so the advance is set there; at SS it
+is about 1.7 times the FF figure, which the read path gains and two kinds of
+path lose: the paths into the macros and the enable check of each macro's
+two clock gates, whose clock is the macro's. At 833 ps the advance must
+therefore lie between about 7 ps at FF (hold into the macros) and about
+52 ps at FF (the gate enable check at SS, which release 1.1's 60 ps would
+miss by about 12 ps). It is targeted at 30 ps at FF with a tolerance of
+8 ps, and the clock-tree stage stops both when the advance at FF leaves that
+band and when the gate enable check at SS keeps less than 20 ps (see The
+1.2 GHz grade).
 
 Power grid
 ----------
@@ -804,11 +815,12 @@ are its M9 straps. The grid is M1 and M2 rails, M5 and M6 straps, with M5
 straps over every macro at its M4 rail pitch, then M7 to M9.
 
 The static drop is held to 3% per rail, VDD and VSS each. Sign-off counts each
-macro's Liberty power on the workload plus the specification's 2.5 mW, so the
-grid over the row is sized for that sum. The Liberty charges 1.345 pJ on both
-edges of both clock pins. An ungated macro at 1.0625 GHz would take
-4 x 1.345 pJ x 1.0625 GHz = 5.7 mW of clock power alone, or 8.2 mW with the
-2.5 mW, about three times what the row was planned for. Each wrapper therefore
+macro's Liberty power on the workload plus the specification's 2.85 mW at
+1.2 GHz (2.5 mW at 1.0625 GHz in releases 1.0 and 1.1), so the grid over the
+row is sized for that sum. The Liberty charges 1.345 pJ on both edges of both
+clock pins. An ungated macro at 1.2 GHz would take
+4 x 1.345 pJ x 1.2 GHz = 6.5 mW of clock power alone, or 9.3 mW with the
+2.85 mW, about three times what the row was planned for. Each wrapper therefore
 gates ``wclk`` and ``rclk`` with its write and read enables, and a macro draws
 clock power only in the cycles in which it is written or read. The flow's own
 drop analysis checks the grid at the floorplan, and sign-off measures the
@@ -818,7 +830,8 @@ Liberty and are estimates.
 Timing budgets
 --------------
 
-Every core path has 941 - 28 = 913 ps after the setup uncertainty. Cell and
+Every core path has 833 - 28 = 805 ps after the setup uncertainty (913 ps
+at 941 ps in releases 1.0 and 1.1). Cell and
 wire delays carry a 5% late derate and the macro figures 10%, since the
 macros have typical views only. A register's clock-to-output is about 90 ps
 at SS with a few fF of load, or 95 ps derated, and its setup is under 25 ps.
@@ -836,36 +849,76 @@ records give timed ones.
    * - macro read to slot register
      - access 218 x 1.10 = 240, lane multiplexer and wire 150, setup 25
      - 415
-     - 498
+     - 390
    * - table compare to decision register
      - clock-to-output 95, compare 450 (46 bits fanned out to 64
        comparators, reduce, youngest-match select), wire over 150 um 100,
        setup 25
      - 670
-     - 243
+     - 135
    * - arbiter to read address register
      - clock-to-output 95, choice and address 500, setup 25
      - 620
-     - 293
+     - 185
    * - read address register to the far pair
      - clock-to-output 95, wire over 250 um 200, macro setup 50 x 1.10 = 55,
-       macro clock advance at SS 100
-     - 450
-     - 463
+       macro clock advance at SS 52
+     - 402
+     - 403
    * - mesh port to port register
-     - 941 - 376 budget - 28
-     - 537 available
+     - 833 - 333.2 budget - 28
+     - 471.8 available
      -
    * - mesh ready and slot register to the port
-     - 941 - 376 - 28 for ready, 941 - 423 - 28 for the slot
-     - 537 and 490 available
+     - 833 - 333.2 - 28 for ready, 833 - 374.85 - 28 for the slot
+     - 471.8 and 430.2 available
      -
 
-The read path does not count the macro clock advance, which adds about 100 ps
+The read path does not count the macro clock advance, which adds about 52 ps
 at SS. At depth 48 the compare fans out to 96 comparators and the reduce grows
 by one level, so the compare slack at the chosen depth has to be read from
 the trial-synthesis run. APB and segment paths have 10 ns - 5 ns and
 20 ns - 10 ns against their port budgets and are not critical.
+
+The 1.2 GHz grade
+~~~~~~~~~~~~~~~~~
+
+Release 2.0 serves a chip whose mesh stop and link layer run at 1.2 GHz.
+Its core period is 1 / 1.2 GHz = 833.3 ps, given to the picosecond as
+833 ps; everything else in the requirements stands: the function and its
+8-cycle latency, 0.95 slots per cycle, APB at 100 MHz, TCK at 50 MHz, shift
+at 100 MHz, 28 ps and 8 ps of uncertainty, 5% OCV, SS for setup, SS and FF
+for hold, and the Vt, IR, scan and memory-test limits. The block keeps
+release 1.1's outline, ports, pins, pin order and M9 supply straps.
+
+The neighbours' timing moves with their clock, so the port budgets are kept
+as the released grade's shares of the period: 376 of 941 ps is 40% and
+423 of 941 ps is 45%. At 833 ps the mesh channels get 0.40 x 833 =
+333.2 ps and the link slot and credits 0.45 x 833 = 374.85 ps. The SDC
+writes them as these products of the core period, never as rounded
+figures: 333 ps would be 0.2 ps short of 40%. APB and the segment keep
+5 ns and 10 ns, and the crossing and reset bounds are one core period,
+833 ps.
+
+The macros' power for the drop scales with the clock, from 2.5 mW at
+1.0625 GHz to 2.85 mW at 1.2 GHz (2.5 x 1.2 / 1.0625 = 2.82, rounded up in
+the limits).
+
+The macro clock advance is re-derived between two bounds (see Macro clock
+advance): at least about 7 ps at FF, so that the launching register's
+clock-to-output at FF covers the macro's 63 ps of hold, and at most about
+52 ps at FF, where the gate enable check at SS, which scales r09's +96.1 ps
+at 941 ps with an SS advance of about 113 ps to about -12 ps at 833 ps,
+comes back to zero. 30 ps at FF sits in the middle, with about 52 ps at
+SS; the tolerance of 8 ps at FF keeps the SS figure within about 14 ps of
+its target, and the stage's own check of the gate enable slack at SS
+catches a tree that is later than that.
+
+SLVT cells are allowed on up to 25% of the cells and the compare logic may
+be placed next to the port registers, in that order, where a placed run at
+833 ps shows a path that needs them; RTL changes come last and keep the
+block cycle for cycle identical at its ports. The run records say which were
+used: r10 (first placement) and r12 (the release run).
 
 Flop and chain estimates
 ------------------------

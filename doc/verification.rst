@@ -238,6 +238,36 @@ seen at the ports:
      - The write goes to a line of a message that the run discards. The
        select follows four cycles later, and no chosen slot reads that line.
 
+The 1.2 GHz grade
+-----------------
+
+Release 2.0 runs the locked bench of release 1.1 unchanged, each of its
+twelve runs at ``+period_ns=0.833``. Eleven pass on the RTL, on the
+synthesized netlist and on the final netlist. ``+test=credits`` fails at
+833 ps and passes at 941 ps, on the same RTL: 20 core cycles after the mesh
+ready bits rise it reads ``CREDITS0`` over APB, but the APB side leaves the
+core reset at the fourth or fifth ``apb_clk`` edge after ``rst_n`` rises
+(specification, Reset synchronizer), a time that does not shrink with the
+core clock. At 941 ps the read's setup phase starts 5 ns after the edge at
+which the APB side's core-in-reset flag falls (206.3 ns in the run); at
+833 ps it starts at 201.3 ns, the RTL samples the flag still high at
+206.3 ns, and the access ends with ``apb_slverr`` as the interface states
+for an access while the core reset lasts. The bench is wrong for the grade,
+not the block, and it is locked, so the run stays in as a listed miss in
+``tb/pending`` and neither the bench nor the RTL's APB timing is changed.
+
+The sign-off's gate-level, coverage and mutation checks need every run to
+pass, so under ``signoff/lahr_orb_1200.toml`` they stand open with the same
+reason (gatesim fails on the credits run alone; coverage and mutants are not
+judged). ``signoff/lahr_orb_1200-eleven_runs.toml`` (``make
+function-eleven``, in CI) runs the sign-off's own coverage and mutation
+checks on the other eleven runs: 100% of 711 lines and of 307 branches, 29
+of 30 mutants over all modules and 18 of 20 in the control logic (one more
+proved equivalent). The three survivors are the element bit, the cache
+request port register and the io payload write at a memory test start of
+the table above; the clock gate test enable survivor is gone, since release
+1.1 ties that pin low. What the credits run alone covers is not measured.
+
 What is not covered
 -------------------
 
