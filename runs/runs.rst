@@ -111,3 +111,33 @@ Stages that a run did not reach are marked n/r.
      - 0
      - 50,263
      - 7,220
+   * - `r10 <r10_first_placement.rst>`_
+     - e463c8d
+     - the 1.2 GHz grade's first placement at 833 ps on release 1.1's floorplan, path classes
+     - +60.1 / +60.1 (placement, ideal clocks)
+     - 0
+     - +11.2 at FF (placement)
+     - n/r
+     - n/r
+     - 40,359 (synthesis)
+     - 10,590 (synthesis)
+   * - r11 (in `r12 <r12_release_2_0.rst>`_)
+     - before f401134, and f401134
+     - the grade's first clean runs: frozen check failed on the pins; then SIGNOFF OPEN and a false scan chain break (f401134)
+     - +65.2 / +65.2 (sign-off, extracted)
+     - 0
+     - +11.0 at FF
+     - none
+     - 0
+     - 52,701
+     - 7,461
+   * - `r12 <r12_release_2_0.rst>`_
+     - bdc768d
+     - release 2.0, the 1.2 GHz grade: make signoff SIGNOFF OPEN (the locked bench's credits run), release run SIGNOFF FAIL on the same run
+     - +65.2 / +65.2 (sign-off, extracted)
+     - 0
+     - +11.0 at FF
+     - none
+     - 0
+     - 52,701
+     - 7,461
