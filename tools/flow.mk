@@ -2,6 +2,8 @@
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
+# The layout tool under a neutral name, for the fragments outside tools/
+LAYOUT_TOOL = $(LAYPNR)
 EQCHECK ?= eqcheck
 THREADS ?= 8
 
