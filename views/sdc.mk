@@ -42,7 +42,7 @@ views-sdc: $(VIEWS_DEPS)
 	@start=$$(date +%s); pids=; \
 	for mode in $(SDC_MODES); do \
 		SDC_MODE=$$mode SDC_FINAL=$(VIEWS_FINAL) SDC_OUT=$(SDC_DIR)/lahr_orb_$$mode.sdc \
-			timeout 900 $(LAYPNR) -threads 1 -exit views/sdc.tcl > $(SDC_DIR)/logs/write_$$mode.log 2>&1 & \
+			timeout 900 $(LAYOUT_TOOL) -threads 1 -exit views/sdc.tcl > $(SDC_DIR)/logs/write_$$mode.log 2>&1 & \
 		pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
