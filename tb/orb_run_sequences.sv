@@ -73,6 +73,36 @@ module orb_run_sequences
     end
   endtask
 
+  // Core side serving after a core reset
+  // STATUS bit 0 rises only at the second apb_clk edge after rst_n falls, so
+  // a read before it can show 0 while a short reset is still to come. The poll
+  // starts after the third edge.
+  localparam int SERVE_READS = 8;
+  int apb_edges_since_core_reset = 1000;
+
+  always @(negedge rst_n) apb_edges_since_core_reset = 0;
+
+  always @(posedge apb_clk) begin
+    if (apb_edges_since_core_reset < 1000) apb_edges_since_core_reset++;
+  end
+
+  task automatic wait_core_serves(string where);
+    logic [31:0] rdata;
+    bit slverr;
+    int reads;
+    while (apb_edges_since_core_reset < 3) @(posedge apb_clk);
+    reads = 0;
+    do begin
+      lahr_orb_tb.u_apb.read(STATUS_ADDRESS, rdata, slverr);
+      reads++;
+      bench_check(!slverr, $sformatf("%s: STATUS read ends with apb_slverr", where));
+    end while (rdata[0] !== 1'b0 && reads < SERVE_READS);
+    if (rdata[0] !== 1'b0) begin
+      bench_error($sformatf("%s: STATUS reads 0x%08h after %0d reads, the core side does not serve",
+                            where, rdata, reads));
+    end
+  endtask
+
   task automatic power_on();
     rst_n = 1'b0;
     apb_rst_n = 1'b0;
@@ -352,6 +382,7 @@ module orb_run_sequences
     stop_feeding();
     drain("workload");
     core_cycles(40);
+    wait_core_serves("workload");
     expect_slots("workload");
     expect_credits("workload");
   endtask
@@ -585,6 +616,7 @@ module orb_run_sequences
     core_cycles(40);
     bench_check(lahr_orb_tb.u_reference.channel_outstanding(CACHE_REQUEST) == 1,
                 "conflict: the request on the stuck write's line left, or the other did not");
+    wait_core_serves("conflict");
     expect_register(HOLDS_ADDRESS, 32'd1, "conflict: HOLDS after one held request");
     grant(POSTED, 1);
     drain("conflict, request behind write");
@@ -880,6 +912,7 @@ module orb_run_sequences
     // allowance.
     for (int c = 0; c < CHANNELS; c++) allowance[c] = link_allowance[c];
     core_cycles(20);
+    wait_core_serves("credits, after power-on");
     for (int c = 0; c < CHANNELS; c++) begin
       expect_register(CREDITS_ADDRESS + 12'(4 * c), 32'(allowance[c]), $sformatf("credits: CREDITS%0d after reset", c));
     end
@@ -976,6 +1009,7 @@ module orb_run_sequences
     stop_feeding();
     drain("credits, after the core reset");
     core_cycles(300);
+    wait_core_serves("credits, after the core reset");
     expect_credits("credits, after re-initialization");
     expect_register(CREDITS_ADDRESS + 12'd20, 32'd255, "credits: CREDITS5 at 255");
     for (int i = 0; i < 300; i++) begin
@@ -1081,6 +1115,7 @@ module orb_run_sequences
     bench_check(lahr_orb_tb.u_reference.resets_seen == 5,
                 $sformatf("reset_core: %0d resets seen", lahr_orb_tb.u_reference.resets_seen));
     expect_register(STATUS_ADDRESS, 32'd0, "reset_core: STATUS after the reset");
+    wait_core_serves("reset_core");
     expect_slots("reset_core");
   endtask
 
@@ -1094,6 +1129,7 @@ module orb_run_sequences
 
     start_feeding(0);
     core_cycles(100);
+    wait_core_serves("reset_apb");
     for (int round = 0; round < 2; round++) begin
       // The pending access is a write that would stop cache ingress, or a read.
       lahr_orb_tb.u_apb.launch(round == 0, CONTROL_ADDRESS, 32'd1, 4'b1111);
@@ -1438,6 +1474,7 @@ module orb_run_sequences
     core_cycles(300);
     stop_feeding();
     drain("scan_idle, after the scan test");
+    wait_core_serves("scan_idle, after the scan test");
     expect_slots("scan_idle");
     expect_credits("scan_idle");
     bench_check(lahr_orb_tb.u_reference.resets_seen == 2,
