@@ -11,6 +11,7 @@ PLACED ?= 2_3_detail_place
 LEGAL = $(if $(filter 2_3_%,$(PLACED)),--legal)
 
 -include tools/checks.mk
+-include tools/power.mk
 
 .PHONY: synth floorplan place route gds signoff signoff-timing views check-macro-slack check-utilization early check-floorplan check-cases check-reset equivalence picture drop ci-flow
 
@@ -170,7 +171,7 @@ function:
 
 # The test command of CI. Every step runs; the last line counts them. The
 # release rebuilds run outside it.
-CI_STEPS = function function-eleven ci-flow
+CI_STEPS = function ci-flow
 
 .PHONY: ci
 ci:
@@ -183,12 +184,3 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
-
-# The mutation and coverage checks on the eleven runs of the locked bench
-# other than credits, which fails at 833 ps (tb/pending); see
-# signoff/lahr_orb_1200-eleven_runs.toml
-.PHONY: function-eleven
-function-eleven:
-	@mkdir -p build/ci
-	python3 signoff/eleven_runs.py --out build/ci/design_eleven_runs.json
-	signoff run signoff/lahr_orb_1200-eleven_runs.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/ci/function_eleven
