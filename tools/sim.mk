@@ -49,13 +49,14 @@ bench-poppy:
 		$(call bench_verdict,poppy $$name,$$log); \
 	done; exit $$fail; }
 
+VERILATOR_BENCH = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+	--x-initial unique --x-assign unique -j $(BENCH_THREADS) --output-groups $(BENCH_THREADS) \
+	--output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module $(BENCH_TOP) -o bench
+
 $(BENCH_OUT)/verilator/obj/bench: $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES) $(DESIGN_JSON)
 	@mkdir -p $(BENCH_OUT)/verilator
-	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-		-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
-		--x-initial unique --x-assign unique -j $(BENCH_THREADS) --output-groups $(BENCH_THREADS) \
-		--output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-		--top-module $(BENCH_TOP) $(foreach dir,$(BENCH_INC),-I$(dir)) -Mdir $(BENCH_OUT)/verilator/obj -o bench \
+	$(VERILATOR_BENCH) $(foreach dir,$(BENCH_INC),-I$(dir)) -Mdir $(BENCH_OUT)/verilator/obj \
 		$(BENCH_CELLS) $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES) > $(BENCH_OUT)/verilator/build.log 2>&1 \
 		|| { grep -m5 '%Error' $(BENCH_OUT)/verilator/build.log; exit 1; }
 
@@ -66,3 +67,67 @@ bench-verilator: $(BENCH_OUT)/verilator/obj/bench
 		$(BENCH_OUT)/verilator/obj/bench +verilator+seed+1 $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; code=$$?; \
 		$(call bench_verdict,verilator $$name,$$log); \
 	done; exit $$fail; }
+
+# Period sweep, outside CI: every bench run at each core period of
+# SWEEP_PERIODS, on release 2.0's bench (SWEEP_BEFORE, taken from git) and on
+# the working tree's, each in Poppy and in Verilator, SWEEP_JOBS runs side by
+# side on one thread each. runs/period_sweep.py writes the table.
+SWEEP_BEFORE ?= bdc768d
+SWEEP_FIRST ?= 0.75
+SWEEP_LAST ?= 1.05
+SWEEP_STEP ?= 0.02
+SWEEP_JOBS ?= 8
+SWEEP_TIME_LIMIT ?= 300
+SWEEP_OUT ?= build/sweep
+SWEEP_TABLE ?= runs/period_sweep.rst
+SWEEP_TITLE ?= Bench period sweep
+SWEEP_BENCHES = before after
+SWEEP_BENCH_FILES = $(notdir $(BENCH_FILES))
+
+.PHONY: period-sweep period-sweep-runs
+
+$(SWEEP_OUT)/before/tb/.copied: $(DESIGN_JSON)
+	@mkdir -p $(dir $@)
+	@for file in $(SWEEP_BENCH_FILES); do git show $(SWEEP_BEFORE):tb/$$file > $(dir $@)$$file || exit 1; done
+	@git rev-parse $(SWEEP_BEFORE) > $@
+
+$(SWEEP_OUT)/after/tb/.copied: $(BENCH_FILES) $(DESIGN_JSON)
+	@mkdir -p $(dir $@)
+	@cp $(BENCH_FILES) $(dir $@)
+	@{ git rev-parse HEAD; git diff --quiet HEAD -- tb || echo "with uncommitted changes"; } > $@
+
+$(SWEEP_OUT)/%/verilator/obj/bench: $(SWEEP_OUT)/%/tb/.copied $(BENCH_RTL) $(BENCH_MACROS)
+	@mkdir -p $(SWEEP_OUT)/$*/verilator
+	$(VERILATOR_BENCH) -I$(SWEEP_OUT)/$*/tb -Mdir $(SWEEP_OUT)/$*/verilator/obj \
+		$(BENCH_CELLS) $(BENCH_RTL) $(BENCH_MACROS) $(addprefix $(SWEEP_OUT)/$*/tb/,$(SWEEP_BENCH_FILES)) \
+		> $(SWEEP_OUT)/$*/verilator/build.log 2>&1 || { grep -m5 '%Error' $(SWEEP_OUT)/$*/verilator/build.log; exit 1; }
+
+# One line a run: bench, simulator, period, name and plusargs. Each run leaves
+# its log and a status file with its exit code and seconds.
+period-sweep-runs: $(foreach bench,$(SWEEP_BENCHES),$(SWEEP_OUT)/$(bench)/verilator/obj/bench)
+	@python3 runs/period_sweep.py lanes --design $(DESIGN_JSON) --first $(SWEEP_FIRST) --last $(SWEEP_LAST) \
+		--step $(SWEEP_STEP) --benches $(SWEEP_BENCHES) --simulators simulator verilator > $(SWEEP_OUT)/lanes.txt
+	@echo "$$(wc -l < $(SWEEP_OUT)/lanes.txt) runs, $(SWEEP_JOBS) at a time"
+	@xargs -P $(SWEEP_JOBS) -L 1 sh -c 'bench=$$1; simulator=$$2; period=$$3; name=$$4; shift 4; \
+		folder=$(SWEEP_OUT)/$$bench/$$simulator; mkdir -p $$folder; log=$$folder/$$name@$$period.log; \
+		start=$$(date +%s); \
+		if [ $$simulator = simulator ]; then \
+			timeout $(SWEEP_TIME_LIMIT) $(POPPY) sim --timescale 1ns/1ps --threads 1 --seed 1 --top $(BENCH_TOP) \
+				-I $(SWEEP_OUT)/$$bench/tb $(foreach cell,$(BENCH_CELLS),-v $(cell)) $(BENCH_RTL) $(BENCH_MACROS) \
+				$(addprefix $(SWEEP_OUT)/$$bench/tb/,$(SWEEP_BENCH_FILES)) "$$@" > $$log 2>&1; \
+		else \
+			timeout $(SWEEP_TIME_LIMIT) $(SWEEP_OUT)/$$bench/verilator/obj/bench +verilator+seed+1 "$$@" > $$log 2>&1; \
+		fi; \
+		echo $$? $$(( $$(date +%s) - start )) > $$folder/$$name@$$period.status' sh < $(SWEEP_OUT)/lanes.txt
+
+period-sweep: period-sweep-runs
+	python3 runs/period_sweep.py table --out $(SWEEP_OUT) --design $(DESIGN_JSON) --first $(SWEEP_FIRST) \
+		--last $(SWEEP_LAST) --step $(SWEEP_STEP) --benches $(SWEEP_BENCHES) --simulators simulator verilator \
+		--run "$(RUN)" --title "$(SWEEP_TITLE)" --table $(SWEEP_TABLE)
+
+# Every bench run at the grade's period and at release 1.1's, in both
+# simulators, from the same builds
+.PHONY: grade-runs
+grade-runs:
+	$(MAKE) period-sweep SWEEP_FIRST=0.833 SWEEP_LAST=0.941 SWEEP_STEP=0.108 SWEEP_TABLE=runs/grade_runs.rst \
+		SWEEP_TITLE="Bench runs at the periods of releases 2.0 and 1.1"
