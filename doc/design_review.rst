@@ -343,3 +343,36 @@ byte that of its first clean run r11).
        grade needed no duplication and synthesis moves no register, so the
        configuration has no ``[[retimed]]`` entry.
      - the sign-off's rtl and equiv items of r12
+
+Found in the runs of the grade
+------------------------------
+
+One fault of the bench came out of the grade's runs rather than the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - B1
+     - ``+test=credits`` reads ``CREDITS0`` 20 core cycles after the mesh
+       ready bits rise, but the core side serves only from the fourth or
+       fifth ``apb_clk`` edge after ``rst_n`` rises. At 833 ps the read's
+       setup phase comes about 5 ns before that edge and ends with
+       ``apb_slverr`` (r12: ``BENCH FAIL at 221.300 ns``). The block is right,
+       and any wait counted in core cycles races the asynchronous
+       ``apb_clk``.
+     - serious
+     - Before the first core-side access after a core reset, each run polls
+       ``STATUS`` until bit 0 reads 0, after the third ``apb_clk`` edge since
+       ``rst_n`` fell and for at most 8 reads. The wait stands at the seven
+       places where such an access was timed in core cycles. The interface
+       and the integration notes give the bound in ``apb_clk`` edges.
+     - the period sweep of r13 (release 2.0's bench fails the credits run at
+       0.75 to 0.83 ns, main's passes all 384 runs), the twelve runs at 833
+       and 941 ps, and the sign-off's bench, gatesim, coverage and mutants
+       checks of r13

@@ -68,6 +68,14 @@ The sequences that matter to the chip are these.
   drop its record of credits held by the block while it is high and return
   its whole allowance once it falls.
 * An APB reset or a segment reset alone leaves traffic alone.
+* After a core reset, the core-side registers (``CONTROL``, ``CREDITS``,
+  ``SLOTS``, ``HOLDS``) serve again only from the fifth ``apb_clk`` edge after
+  ``rst_n`` rises. Until then an access to them ends with ``apb_slverr``.
+  Software polls ``STATUS`` until bit 0 reads 0, starting no earlier than the
+  third ``apb_clk`` edge after ``rst_n`` falls, or repeats an access that ended
+  with ``apb_slverr``. Never time this in core cycles, because the bound is set
+  by ``apb_clk`` and stays the same when ``clk`` is faster. At 833 ps the
+  testbench's wait of 20 core cycles (16.7 ns) fell about 5 ns short.
 
 Port budgets
 ------------

@@ -481,6 +481,18 @@ pending when a core reset starts, ends with ``apb_slverr`` high and reads 0. A
 write ended that way may or may not have taken effect before the reset cleared
 the register. An access to a core-side register never takes effect twice.
 
+After a core reset, software knows that the core side serves again from
+``STATUS`` bit 0. The bit rises at the second or third ``apb_clk`` edge after
+``rst_n`` falls and falls at the fourth or fifth ``apb_clk`` edge after
+``rst_n`` rises. An access to a core-side register whose setup phase starts
+after the fifth ``apb_clk`` edge after the rise is served, at any core period
+shorter than the ``apb_clk`` period. A wait counted in core cycles is not enough,
+because ``apb_clk`` is asynchronous to ``clk`` and the bound does not shrink
+with the core period. So software either polls ``STATUS`` until bit 0 reads
+0 or repeats an access that ended with ``apb_slverr``. Note that a ``STATUS``
+read in the first two ``apb_clk`` cycles after ``rst_n`` falls may still show
+0, so a poll that follows a short core reset starts after the third edge.
+
 Register segment
 ~~~~~~~~~~~~~~~~
 

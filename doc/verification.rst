@@ -37,7 +37,7 @@ falls, and checks that the count lies between 16 and 48.
 Bench runs
 ----------
 
-The bench has eleven runs, all under 40 seconds together. Each prints
+The bench has twelve runs, all under 40 seconds together. Each prints
 ``BENCH PASS`` or fails with an error.
 
 .. list-table::
@@ -241,32 +241,51 @@ seen at the ports:
 The 1.2 GHz grade
 -----------------
 
-Release 2.0 runs the locked bench of release 1.1 unchanged, each of its
-twelve runs at ``+period_ns=0.833``. Eleven pass on the RTL, on the
-synthesized netlist and on the final netlist. ``+test=credits`` fails at
-833 ps and passes at 941 ps, on the same RTL: 20 core cycles after the mesh
-ready bits rise it reads ``CREDITS0`` over APB, but the APB side leaves the
-core reset at the fourth or fifth ``apb_clk`` edge after ``rst_n`` rises
+Release 2.0 ran the locked bench of release 1.1 unchanged, each of its
+twelve runs at ``+period_ns=0.833`` (run r12). Eleven passed on the RTL, on
+the synthesized netlist and on the final netlist. ``+test=credits`` failed
+at 833 ps and passed at 941 ps, on the same RTL: 20 core cycles after the
+mesh ready bits rise it read ``CREDITS0`` over APB, but the APB side leaves
+the core reset at the fourth or fifth ``apb_clk`` edge after ``rst_n`` rises
 (specification, Reset synchronizer), a time that does not shrink with the
-core clock. At 941 ps the read's setup phase starts 5 ns after the edge at
-which the APB side's core-in-reset flag falls (206.3 ns in the run); at
-833 ps it starts at 201.3 ns, the RTL samples the flag still high at
-206.3 ns, and the access ends with ``apb_slverr`` as the interface states
-for an access while the core reset lasts. The bench is wrong for the grade,
-not the block, and it is locked, so the run stays in as a listed miss in
-``tb/pending`` and neither the bench nor the RTL's APB timing is changed.
+core clock. At 941 ps the read's setup phase started 5 ns after the edge at
+which the APB side's core-in-reset flag falls (206.3 ns in the run). At
+833 ps it started at 201.3 ns, the RTL sampled the flag still high at
+206.3 ns, and the access ended with ``apb_slverr`` (``BENCH FAIL at
+221.300 ns: credits: CREDITS0 after reset read ends with apb_slverr``), as
+the interface states for an access while the core reset lasts. The bench
+was wrong for the grade, not the block, and r12's record keeps that failing
+case.
 
-The sign-off's gate-level, coverage and mutation checks need every run to
-pass, so under ``signoff/lahr_orb_1200.toml`` they stand open with the same
-reason (gatesim fails on the credits run alone; coverage and mutants are not
-judged). ``signoff/lahr_orb_1200-eleven_runs.toml`` (``make
-function-eleven``, in CI) runs the sign-off's own coverage and mutation
-checks on the other eleven runs: 100% of 711 lines and of 307 branches, 29
-of 30 mutants over all modules and 18 of 20 in the control logic (one more
-proved equivalent). The three survivors are the element bit, the cache
-request port register and the io payload write at a memory test start of
-the table above; the clock gate test enable survivor is gone, since release
-1.1 ties that pin low. What the credits run alone covers is not measured.
+Main's bench corrects it (run r13). Before its first access to a core-side
+register after a core reset, a run polls ``STATUS`` until bit 0 reads 0, as
+test software does. The poll starts after the third ``apb_clk`` edge since
+``rst_n`` fell, when the flag is surely up, and the run fails after 8 reads
+with the bit still 1. The wait stands at every place where such an access
+followed a reset by core cycles alone: the credits run after power-on and
+after its core reset, conflict, workload, reset_core, reset_apb and
+scan_idle (the r13 record lists them with the accesses). Every check stays.
+Accesses timed in ``apb_clk`` cycles, as in ``+test=apb``, need no wait.
+
+``make period-sweep`` runs all twelve runs at core periods from 0.75 to
+1.05 ns in steps of 0.02 ns, in the simulator and in Verilator, on release
+2.0's bench and on main's (``runs/period_sweep.rst``). In r13 release 2.0's
+bench failed only the credits run, at 0.75 to 0.83 ns, and main's passed
+all 384 runs, so no fault of the RTL that depends on the clock ratio
+showed. ``make grade-runs`` runs the twelve at 833 and 941 ps, where main's
+bench passes all of them in both simulators (``runs/grade_runs.rst``).
+
+On main's bench the sign-off's function checks pass at 833 ps (r13): every
+run on the RTL, and on the synthesized and final netlists from three random
+starts and from all ones, with coverage of 100% of 711 lines and 307
+branches, and 29 of 30 mutants over all modules and 18 of 20 in the control
+logic (one more proved equivalent). The three survivors are the element bit,
+the cache request port register and the io payload write at a memory test
+start of the table above. The sign-off's lock check fails on
+``tb/orb_run_sequences.sv``, the one file that differs from the grade's
+locked bench, and the sign-off allows no pending row for the lock. CI's
+function step therefore leaves the lock out and ``make lock`` runs it on its
+own, until the locked copy is replaced by main's.
 
 What is not covered
 -------------------
