@@ -141,3 +141,13 @@ Stages that a run did not reach are marked n/r.
      - 0
      - 52,701
      - 7,461
+   * - `r13 <r13_bench_correction.rst>`_
+     - f02f690 (bench), 542a2c3 (function checks)
+     - bench correction: main's bench waits on ``STATUS`` after a core reset; period sweep 384 of 384 runs pass (release 2.0's bench 374); function checks of the grade pass on all twelve runs; final DEF rebuilt equal to r12's; lock check fails on the corrected file
+     - r12's layout
+     - r12's
+     - r12's
+     - r12's
+     - r12's
+     - 52,701
+     - 7,461
