@@ -13,7 +13,7 @@ LEGAL = $(if $(filter 2_3_%,$(PLACED)),--legal)
 -include tools/checks.mk
 -include tools/power.mk
 
-.PHONY: synth floorplan place route gds signoff signoff-timing views check-macro-slack check-utilization early check-floorplan check-cases check-reset equivalence picture drop ci-flow
+.PHONY: synth floorplan place route gds signoff signoff-timing signoff-power views check-macro-slack check-utilization early check-floorplan check-cases check-reset equivalence picture drop ci-flow
 
 synth: stage-synth
 
@@ -117,6 +117,10 @@ signoff: release-1.1 gds
 # Setup, hold and the electrical limits alone, between layouts
 signoff-timing: gds
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff/lahr_orb_1200_timing -j $(THREADS)
+
+# The sign-off's power check alone, which the power split compares with
+signoff-power: gds
+	signoff run $(SIGNOFF_CONFIG) --only power --out build/signoff/lahr_orb_1200_power -j $(THREADS)
 
 # Constraints and taps of the placed database in every mode
 early: stage-$(PLACED)
