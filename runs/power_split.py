@@ -655,7 +655,8 @@ out.append(table("Reductions by their estimated gain (mW at TT, adder out; the 5
 
 # Against the sign-off's own power check
 if arguments.signoff:
-    figures = read_json(arguments.signoff)["figures"]
+    excerpt = read_json(arguments.signoff)
+    figures = excerpt["figures"]
     groups = data["workload"]["groups"]
     pairs = [("block, adder in", "power_mw", groups["Total"][3] + adder),
              ("internal", "internal_power_mw", groups["Total"][0]),
@@ -670,7 +671,7 @@ if arguments.signoff:
         if key not in figures:
             fail(f"{arguments.signoff}: no figure {key}")
         rows.append([label, mw(figures[key]), mw(ours), f"{ours - figures[key]:+.3f}"])
-    out.append(table("Workload power against the sign-off's own check of r12 (mW)",
+    out.append(table(f"Workload power against the sign-off's own check of {excerpt.get('run', 'the same database')} (mW)",
                      ["figure", "sign-off", "this run", "difference"], rows))
 
 # Notes for the record
