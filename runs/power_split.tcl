@@ -5,7 +5,7 @@ set final $env(POWER_FINAL)
 set activity $env(POWER_VCD)
 set scope $env(POWER_SCOPE)
 set out $env(POWER_OUT)
-foreach file [list $final/lahr_orb.def $final/lahr_orb.spef $final/lahr_orb_func.sdc $activity] {
+foreach file [list $final/lahr_orb.def $final/lahr_orb.spef sdc/lahr_orb_func.sdc $activity] {
     if {![file readable $file]} { error "cannot read $file" }
 }
 file mkdir $out
@@ -17,7 +17,7 @@ foreach lib $typical_libs { read_liberty $lib }
 read_def $final/lahr_orb.def
 read_spef $final/lahr_orb.spef
 
-read_sdc $final/lahr_orb_func.sdc
+read_sdc sdc/lahr_orb_func.sdc
 set_propagated_clock [all_clocks]
 
 read_vcd -scope $scope $activity
