@@ -270,6 +270,22 @@ therefore runs design, bench, mutants and coverage without the lock, and
 locked copy is replaced by main's. The eleven-run configuration and its
 script left main, and CI judges coverage and mutants on all twelve runs.
 
+What else the correction moves
+------------------------------
+
+The early sign-off always runs the lock check too, and ``--early`` takes no
+``--only``. In a CI try on a clean clone of 6d5c4be it failed on the lock
+alone (placement, exceptions, constrained and sdc passed), so CI's flow step
+now leaves ``make early`` out as well, until the locked copy is replaced.
+
+The workload run now ends with the ``STATUS`` poll before its last reads.
+``make signoff-power`` in the same clone (the sign-off's power check alone,
+on main's bench) gives 101.89 mW and 306.6 nJ against r12's 102.11 mW and
+304.2 nJ, since the run is about 36 core cycles (30 ns) longer with the block
+idle. That is 0.2% of the power, within the 2% of the sign-off's record
+check. Both sets of figures are committed as excerpts of their reports
+(``r12_signoff_power.json``, ``r13_signoff_power.json``).
+
 What stands between main and SIGNOFF PASS
 -----------------------------------------
 
@@ -278,7 +294,8 @@ What stands between main and SIGNOFF PASS
   it is refused. Once the locked copy is replaced by this bench, the lock
   passes and the lock check returns to CI.
 * A whole sign-off and a release run of the grade under the corrected
-  bench, with ``--record``. This run made the function checks only, since
+  bench, with ``--record``, which also writes the power figure of the longer
+  workload run. This run made the function checks only, since
   the layout is r12's byte for byte and its layout, timing and frozen checks
   passed in r12.
 * The windows that the DRC draws have not reached (r12's record).
@@ -287,6 +304,8 @@ Not run or not checked
 ----------------------
 
 * No whole sign-off, no release run and no ``make views`` in this run.
+* CI runs neither the lock check nor the early sign-off until the locked
+  bench is replaced.
 * The sweep changes the core period only. ``apb_clk`` stays at 10 ns and its
   phase at time 0 is the bench's own.
 * The poll's read count (8) is a bench bound, not a figure of the

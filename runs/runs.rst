@@ -151,3 +151,13 @@ Stages that a run did not reach are marked n/r.
      - r12's
      - 52,701
      - 7,461
+   * - `r14 <r14_power.rst>`_
+     - bdc768d's database and bench (tables rebuilt at a1d1133)
+     - power split of release 2.0 on the workload and idle, no layout or timing change: 102.50 mW with the macro adder (sign-off 102.11), 45.50 mW without it; idle 20.43 mW without it; no flop behind a clock gate
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 52,701 (r12's)
+     - 7,461 (r12's)

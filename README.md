@@ -51,8 +51,19 @@ sign-off's bench, gatesim, coverage and mutants checks pass. Between main
 and SIGNOFF PASS stand the lock, since the sign-off's lock check fails on
 `tb/orb_run_sequences.sv` until the locked copy is replaced by main's and
 allows no pending row for it, and then a whole sign-off and a release run
-of the grade under the corrected bench. Until then CI leaves the lock check
-out of its function step, and `make lock` runs it on its own.
+of the grade under the corrected bench. Until then CI leaves out the lock
+check and the early sign-off, which always includes it; `make lock` and
+`make early` run them.
+
+**Where the grade's power goes** (run r14, `runs/r14_power.rst`): of the
+workload's 102.5 mW at TT in func, 57 mW is the specification's flat 2.85 mW
+a macro, 21.6 mW the macros' Liberty power, 17.9 mW the core clock in the
+tree and the flops' clock pins, and 6.0 mW the rest of the standard cells.
+Idle with the clock running, the block draws 77.4 mW, 20.4 mW of it besides
+the macros' flat figure. No flop is behind a clock gate, and clock gates on
+the registers that already have an enable are the largest reduction found
+(an estimated 8.4 mW on the workload and 8.9 mW idle). Every macro read is
+used, and no macro clock moves without an access.
 
 **Release 1.1 is commit 60119c9** (run r09, `runs/r09_release_1_1.rst`): the
 macros held idle in scan test, made as an ECO on release 1.0's routed
@@ -99,8 +110,8 @@ macros' typical-only views and are estimates.
 
 Not checked, or estimated: the grade is not signed off while the locked
 bench's credits run fails at 833 ps, and main's corrected bench fails the
-sign-off's lock check, which CI leaves out until the locked copy is
-replaced. The sign-off's DRC deck runs on a sample of the die's windows: on
+sign-off's lock check, which CI leaves out, with the early sign-off, until
+the locked copy is replaced. The sign-off's DRC deck runs on a sample of the die's windows: on
 the grade's GDS 29 of the 232 stay unchecked after 29 draws, and on release
 1.1's GDS 10 of the windows that its ECO touched stay unchecked after 36
 (listed in the r12 record). The kit has no antenna rules, every figure that involves the
@@ -120,9 +131,10 @@ when it is missing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (about 15 minutes on 8 threads): the function checks of `signoff/lahr_orb_1200.toml` (design, bench, mutants, coverage; the lock is left out while main's bench differs from the locked copy), and the flow at 833 ps through placement with its checks (constraints, floorplan and scan targets, reset reach, scan pattern with idle macros, four-state reset, equivalence, early sign-off) |
+| `make ci` | the test command of CI (about 15 minutes on 8 threads): the function checks of `signoff/lahr_orb_1200.toml` (design, bench, mutants, coverage; the lock is left out while main's bench differs from the locked copy), and the flow at 833 ps through placement with its checks (constraints, floorplan and scan targets, reset reach, scan pattern with idle macros, four-state reset, equivalence; the early sign-off is left out with the lock) |
 | `make bench` | every bench run in the four-state simulator and in Verilator |
 | `make lock` | the sign-off's lock check alone; it fails while main's bench differs from the grade's locked copy |
+| `make power` | the power split of the final database on release 2.0's workload and with the block idle, by unit, clock class and macro, with the reductions it points to (`runs/r14_power_tables.rst`, outside CI, about 8 minutes on 4 threads); `make signoff-power` runs the sign-off's power check alone |
 | `make period-sweep RUN=...`, `make grade-runs RUN=...` | every bench run at core periods from 0.75 to 1.05 ns, or at 833 and 941 ps, on release 2.0's bench and on main's, in both simulators, with the tables `runs/period_sweep.rst` and `runs/grade_runs.rst` (outside CI, about 17 minutes with the two Verilator builds) |
 | `make model` | the Murphi ordering models and their planted faults (outside CI) |
 | `make synth`, `make floorplan`, `make place` | synthesis and the layout stages at 833 ps, each redone when its inputs change |
@@ -132,7 +144,7 @@ when it is missing.
 | `make signoff` | release 2.0: `make release-1.1` (the frozen start), the grade to GDS, the sign-off of `signoff/lahr_orb_1200.toml` (about an hour), then the project's own checks, the scan pattern of the final netlist, the per-macro slack table and `make views` |
 | `make views` | the hand-off views (GDS, final netlist and its scan chain file, block abstract, Liberty of each mode at SS and FF, parasitics, standalone constraints of each mode, memory test results), each read back by a check of its own; see the [integration notes](doc/integration.rst) |
 | `make check-macro-slack`, `make check-utilization` | the per-macro slack table, and the utilization, SLVT share and leakage of the final database |
-| `make early` | `signoff run --early` on the placed database |
+| `make early` | `signoff run --early` on the placed database; it fails on the lock while main's bench differs from the locked copy |
 | `make check-floorplan` | the floorplan and scan targets of the placed database |
 | `make equivalence` | equivalence of the last netlist of the flow with the RTL |
 | `make picture` | the layout picture |
