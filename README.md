@@ -58,7 +58,7 @@ check and the early sign-off, which always includes it; `make lock` and
 **Where the grade's power goes** (run r14, `runs/r14_power.rst`): of the
 workload's 102.5 mW at TT in func, 57 mW is the specification's flat 2.85 mW
 a macro, 21.6 mW the macros' Liberty power, 17.9 mW the core clock in the
-tree and the flops' clock pins, and 6.0 mW the rest of the standard cells.
+tree and, by an estimate, in the flops' clock pins, and 6.0 mW the rest of the standard cells.
 Idle with the clock running, the block draws 77.4 mW, 20.4 mW of it besides
 the macros' flat figure. No flop is behind a clock gate, and clock gates on
 the registers that already have an enable are the largest reduction found
