@@ -131,7 +131,7 @@ when it is missing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (about 15 minutes on 8 threads): the function checks of `signoff/lahr_orb_1200.toml` (design, bench, mutants, coverage; the lock is left out while main's bench differs from the locked copy), and the flow at 833 ps through placement with its checks (constraints, floorplan and scan targets, reset reach, scan pattern with idle macros, four-state reset, equivalence; the early sign-off is left out with the lock) |
+| `make ci` | the test command of CI (about 7 minutes on 8 threads): the function checks of `signoff/lahr_orb_1200.toml` (design, bench, mutants, coverage; the lock is left out while main's bench differs from the locked copy), and the flow at 833 ps through placement with its checks (constraints, floorplan and scan targets, reset reach, scan pattern with idle macros, four-state reset, equivalence; the early sign-off is left out with the lock) |
 | `make bench` | every bench run in the four-state simulator and in Verilator |
 | `make lock` | the sign-off's lock check alone; it fails while main's bench differs from the grade's locked copy |
 | `make power` | the power split of the final database on release 2.0's workload and with the block idle, by unit, clock class and macro, with the reductions it points to (`runs/r14_power_tables.rst`, outside CI, about 8 minutes on 4 threads); `make signoff-power` runs the sign-off's power check alone |
