@@ -162,21 +162,16 @@ picture: stage-$(PLACED)
 	@ls -l $(BUILD)/lahr_orb_placed.png
 
 # What CI runs: the flow at 833 ps through global placement and chain
-# stitching, then equivalence, the floorplan check and the scan pattern with
-# the macros required idle. The early sign-off always runs the lock check,
-# which fails while main's bench differs from the grade's locked copy and
-# takes no pending row, so CI leaves it out until the locked copy is
-# replaced; make early still runs it.
+# stitching, then equivalence, the early sign-off, the floorplan check and the
+# scan pattern with the macros required idle
 ci-flow:
-	$(MAKE) PLACED=2_2_scan_stitch EQ_STAGE=2_2_scan_stitch check-constraints check-floorplan check-cases check-reset check-scan check-reset-x equivalence
+	$(MAKE) PLACED=2_2_scan_stitch EQ_STAGE=2_2_scan_stitch check-constraints check-floorplan check-cases check-reset check-scan check-reset-x equivalence early
 
-# Function checks of every landing: design.json, every bench run on the RTL,
-# the mutants and coverage. The lock check is left out while main's bench
-# differs from the grade's locked copy by the wait on STATUS after a core
-# reset, because the sign-off allows no pending row for it; make lock runs it.
+# Function checks of every landing: the lock, design.json, every bench run on
+# the RTL, the mutants and coverage; make lock runs the lock check alone
 .PHONY: function lock
 function:
-	signoff run $(SIGNOFF_CONFIG) --only design,bench,mutants,coverage -j $(THREADS) --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/ci/function
 
 lock:
 	signoff lock
