@@ -116,26 +116,75 @@ set placement_setup_margin 30
 set output_slew_limit 150
 set threads 8
 
+# Register clock gates. Every clock gate cell is a register gate except the
+# macro wrappers' own, and a register gate takes the first class with a
+# pattern that its name matches.
+set clock_gate_cells ICG*
+set macro_gate_pattern *.u_*_clock_gate.u_icg
+set macro_gate_count 40
+set register_gate_classes {
+    statistics {*slot_count* *hold_count*}
+    table u_conflict_table.*
+    {io ingress} u_io_ingress.*
+    {cache ingress} u_cache_ingress.*
+    APB u_apb_regs.*
+}
+
+# Clocks are ideal at placement, so each register gate's clock pin is set
+# early by the subtree that the tree will build behind it, estimated from its
+# n flops and their spread s (half perimeter of their box, um) as
+# cell + stage * (1 + log(n / leaf) / log(branching)) + wire * s, with one
+# stage for a leaf or fewer. runs/subtree_calibration.tcl reads the figures
+# off release 2.0.1's routed tree at SS (r13): 299 leaf buffers drive a mean
+# of 30.0 flops over 13.4 um in 35.8 ps, the 5 to 7 levels above them branch
+# about threefold, the whole tree reaches 9,098 flops over 353.6 um in
+# 240.1 ps (238.7 ps at sign-off), and the macro wrappers' gate cells take
+# 23.7 ps. The leaf stage and the whole tree then fix stage and wire.
+set gate_subtree_cell 23.7
+set gate_subtree_stage 35.0
+set gate_subtree_wire 0.066
+set gate_subtree_leaf 30
+set gate_subtree_branching 3
+
 # Clock tree. The macro clock pins are built early at SS so that they lead the
-# registers beside each macro by the advance at FF, where hold into the macros
-# is judged and the lead is smallest.
+# registers that launch into and capture from each macro by the advance at
+# FF, where hold into the macros is judged and the lead is smallest.
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_skew_limit 30
 # At 833 ps the advance at FF must lie between about 7 ps (hold into the
 # macros) and about 52 ps (the macro clock gates' enable check at SS, whose
-# own advance is about 1.7 times the FF one), so it is targeted at 30 ps with
-# a tolerance of 8, and the stage also stops when the enable check at SS
-# keeps less than macro_gate_setup_least. The latency asked of the tree at SS
-# was read off the stage itself: on the placement with release 1.1's pins it
-# gave an advance at FF of 16.8 to 28.3 ps at -55 ps and 29.9 to 40.0 ps at
-# -68 ps, and 30.3 to 38.0 ps at -63 ps (run r11's trials).
+# own advance is about 1.7 times the FF one), so it is targeted at 30 ps, and
+# the stage also stops when the enable check at SS keeps less than
+# macro_gate_setup_least. Each macro clock pin is measured against the
+# registers that launch into and capture from that macro. Across the 40 pins
+# that spreads over 6.4 to 11.8 ps, where the registers within 10 um of each
+# macro gave 7.7 ps, and one gate more moved a tree's advance by 1.5 ps, so
+# the tolerance is 10 ps, the plan's largest, which still stays 13 ps above
+# the window's lower end and 12 ps below its upper end. The latency asked of
+# the tree at SS is read off the stage itself: on release 2.0.1's placement
+# (r13, 4 threads) -63 ps, the release's own, gave 29.0 to 40.4 ps at FF, and
+# -60 ps gave 30.6 to 37.1 ps with 52.9 ps of gate enable slack at SS. -59
+# and -58 ps gave 25.3 to 37.1 and 27.4 to 33.9 ps, but on trees 50 ps later
+# or with 46 ps of slew.
 set macro_clock_advance 30
-set macro_clock_advance_tolerance 8
-set macro_clock_latency_slow -63
+set macro_clock_advance_tolerance 10
+set macro_clock_latency_slow -60
 set macro_gate_setup_least 20
-set macro_clock_reach 10
+
+# The register gates' enables are held to the macro gates' least, since the
+# check and the cell are the same. In r13 each of the 18 macro gate enables
+# that kept under 150 ps at this stage gained 19 to 115 ps by the routed
+# database, where repair had worked on them, and the five that lost up to
+# 65 ps had kept over 190 ps. The tree itself came 6.7 ps earlier at SS once
+# routed (245.4 ps here, 238.7 ps at sign-off).
+set register_gate_setup_least 20
+
+# The gated table lines launch into the one-cycle compare, so their leaves
+# stay within this skew of the decision registers at SS.
+set table_leaf_skew_limit 15
+set decision_registers {u_conflict_table.*_choice* u_conflict_table.*_eligible* u_conflict_table.*_select*}
 
 # Timing repair, both corners, and the buffers in front of registers that
 # input ports still reach inside the hold margin after routing
@@ -158,3 +207,6 @@ set scan_chains 20
 set scan_chain_limit 600
 set scan_domains {tdr_tck {0} apb_clk {1} clk {2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19}}
 set scan_swap {DFFHQNx1_ASAP7_75t_ SDFHx1_ASAP7_75t_ DFFHQNx2_ASAP7_75t_ SDFHx2_ASAP7_75t_ DFFHQNx3_ASAP7_75t_ SDFHx3_ASAP7_75t_}
+
+# A bad case's settings, which the checks must refuse
+if {[info exists env(FLOW_SETTINGS_CASE)]} { source $env(FLOW_SETTINGS_CASE) }
