@@ -4,7 +4,12 @@ set input_db 2_2_scan_stitch
 source flow/load.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Register gates beside their flops, each clocked early by its subtree to come
+source flow/register_gates.tcl
+place_gates_by_flops
 estimate_parasitics -placement
+set_gate_latencies
 
 # Port buffers, then slew, load and fan-out repair. Every port that switches
 # gets a buffer of its own, so that no neighbour drives or loads the logic
@@ -27,6 +32,9 @@ check_power_grid -net VSS
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+foreach line [gate_enable_lines "placed register gate enable setup slack" [gate_enable_slacks]] {
+    puts $line
+}
 
 write_db $build_dir/2_3_detail_place.odb
 write_def $build_dir/2_3_detail_place.def

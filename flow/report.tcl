@@ -26,13 +26,21 @@ if {$routed} {
     estimate_parasitics -placement
 }
 read_sdc sdc/lahr_orb_$mode.sdc
-if {$tree_built} { set_propagated_clock [all_clocks] }
+source flow/register_gates.tcl
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+} else {
+    set_gate_latencies
+}
 
 set report $build_dir/report_${stage}_${mode}_$corner.txt
 puts [format "%s %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $stage $mode $corner \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $report
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 >> $report
+foreach line [gate_enable_lines "$stage $mode $corner register gate enable setup slack" [gate_enable_slacks]] {
+    puts $line
+}
 if {[info exists env(REPORT_HOOK)]} { source $env(REPORT_HOOK) }
 check_setup -verbose >> $report
 if {[info exists env(REPORT_FACTS)]} {
