@@ -18,7 +18,13 @@ set ::clock_tree_built $tree_built
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 if {$routed} {
+    # The extraction reaches the timer through its SPEF, since the layout
+    # tool times a fresh extraction only once it has been read back
+    set parasitics $build_dir/report_${stage}_${mode}_$corner.spef
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $parasitics
+    read_spef $parasitics
+    file delete $parasitics
 } elseif {$tree_built} {
     set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
@@ -47,3 +53,4 @@ if {[info exists env(REPORT_FACTS)]} {
     source flow/facts.tcl
     write_timing_facts $build_dir/facts_${stage}_${mode}_$corner.tsv
 }
+if {[info exists env(REPORT_GATED)]} { source flow/gated_hold.tcl }
