@@ -2,6 +2,7 @@
 """Worst paths and worst slack by path class, from the sign-off's per-endpoint timing facts."""
 import argparse
 import csv
+import fnmatch
 import os
 import re
 import sys
@@ -10,9 +11,10 @@ from collections import defaultdict
 MODES = ("func", "mbist", "shift")
 CORNERS = ("SS", "FF")
 RESET_PORTS = {"rst_n", "apb_rst_n", "tdr_rst_n"}
-CLASSES = ("register to register", "into a macro", "out of a macro", "clock gating", "input port to register",
-           "register to output port", "clock-domain bound", "reset bound")
+CLASSES = ("register to register", "into a macro", "out of a macro", "clock gating", "register clock gating",
+           "input port to register", "register to output port", "clock-domain bound", "reset bound")
 MACRO_CLOCK_GATE = re.compile(r"u_\w+\.u_(write|read)_clock_gate\.u_icg/ENA")
+CLOCK_GATE_ENABLE = re.compile(r"(.+\.u_icg)/ENA")
 UNITS = {"u_arbiter": "arbiter", "u_conflict_table": "conflict table", "u_io_ingress": "io ingress",
          "u_cache_ingress": "cache ingress", "u_credits": "credits", "u_apb_regs": "APB registers",
          "u_mbist": "BIST controller", "u_tdr": "register segment"}
@@ -24,6 +26,21 @@ parser.add_argument("--run", required=True, help="the run, for the title line")
 parser.add_argument("--count", type=int, default=5)
 parser.add_argument("--out", help="the generated .rst file")
 arguments = parser.parse_args()
+
+
+def gate_classes(path):
+    """The register gate classes of the flow settings, as (class, pattern) pairs in order."""
+    text = open(path).read()
+    body = re.search(r"^set register_gate_classes \{(.*?)^\}", text, re.M | re.S).group(1)
+    words = [word.strip("{}") for word in re.findall(r"\{[^}]*\}|\S+", body)]
+    return [(words[i], pattern) for i in range(0, len(words), 2) for pattern in words[i + 1].split()]
+
+
+GATE_CLASSES = gate_classes(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings.tcl"))
+
+
+def gate_class(gate):
+    return next((name for name, pattern in GATE_CLASSES if fnmatch.fnmatchcase(gate, pattern)), "other")
 
 
 def instance(pin):
@@ -51,6 +68,8 @@ def classify(side, check, end, start, clock_of):
         return "reset bound", "reset bound"
     if gate := MACRO_CLOCK_GATE.fullmatch(end):
         return "clock gating", f"macro {gate.group(1)} clock gate"
+    if gate := CLOCK_GATE_ENABLE.fullmatch(end):
+        return "register clock gating", f"{gate_class(gate.group(1))} register gate"
     if "/" not in end:
         return "register to output port", "port"
     if "/" not in start:
