@@ -788,10 +788,10 @@ Macro clock advance
 ~~~~~~~~~~~~~~~~~~~
 
 The macro clock pins take a branch of their own, built to arrive ahead of the
-register clock pins beside them: about 30 ps at FF in the 1.2 GHz grade,
-60 ps in releases 1.0 and 1.1. Each macro needs 55 ps of derated hold plus
-8 ps of hold uncertainty, and with the launching register clocked later by
-the advance, its own clock-to-output covers the rest. That saves a hold
+registers that launch into and capture from each macro: about 30 ps at FF in
+the 1.2 GHz grade, 60 ps in releases 1.0 and 1.1. Each macro needs 55 ps of
+derated hold plus 8 ps of hold uncertainty, and with the launching register
+clocked later by the advance, its own clock-to-output covers the rest. That saves a hold
 buffer on each of about 1,600 timed macro inputs and gives the read path the
 same margin.
 
@@ -803,9 +803,47 @@ two clock gates, whose clock is the macro's. At 833 ps the advance must
 therefore lie between about 7 ps at FF (hold into the macros) and about
 52 ps at FF (the gate enable check at SS, which release 1.1's 60 ps would
 miss by about 12 ps). It is targeted at 30 ps at FF with a tolerance of
-8 ps, and the clock-tree stage stops both when the advance at FF leaves that
+10 ps, and the clock-tree stage stops both when the advance at FF leaves that
 band and when the gate enable check at SS keeps less than 20 ps (see The
 1.2 GHz grade).
+
+Each macro clock pin is measured against its own registers: for the write
+clock those that launch into the write enable, address and data pins, for
+the read clock those that launch into the read enable and address pins and
+those that capture the read data. These are the paths whose hold and setup
+the advance moves. Up to release 2.0.1 the reference was every register
+within 10 um of the macro. On release 2.0.1's tree the two differ by -2.5 to
++2.6 ps a pin at FF, and the new reference reads 29.0 to 40.4 ps where the
+old one read 30.3 to 38.0 ps. The tolerance therefore grew from 8 to 10 ps,
+and the tree is asked for -60 ps at SS in place of -63 ps, which gave 30.6 to
+37.1 ps on the same placement (the flow settings give the trials).
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+A register gate's enable is checked at the gate's clock pin, which the tree
+reaches ahead of the gate's flops by the gate's own subtree. Clocks are ideal
+at placement, so there the placement stage sets each gate's clock pin early
+by an estimate of that subtree, from the gate's flop count and the spread of
+its flops, and reads the enable slack with it by gate class (table, io
+ingress, cache ingress, statistics, APB, other). The estimate rests on
+release 2.0.1's routed tree, whose leaf buffers drive about 30 flops in
+36 ps and whose whole tree reaches 9,098 flops in 240 ps at SS. A gate of
+46 table flops a few microns apart is estimated at about 74 ps, and one of
+512 port flops across the strip at about 165 ps. The placement stage also
+moves each gate to the centre of its flops before legalization.
+
+The clock-tree stage then times the built subtrees and stops when a register
+gate's enable keeps less than 20 ps at SS, the macro gates' own least, or
+when a gated table leaf lies more than 15 ps from the decision registers
+(the eligibility, choice and select registers of the table) at SS, because
+the table lines launch into the one-cycle compare. It reports the insertion
+of gated and ungated leaves by unit at SS and FF and each gate's subtree
+against its estimate. Hold at FF on the paths between gated and ungated
+flops is reported in func, mbist and shift on the routed database. In shift
+the report holds the scan flops' own scan enable pins at 1 and leaves the
+gates' test enable free, because OpenSTA passes no rising edge through a
+gate whose test enable is held at 1 and would leave its flops untimed.
 
 Power grid
 ----------
