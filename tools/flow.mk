@@ -55,12 +55,12 @@ $(eval $(call layout_stage,taps,1_4_grid,1_5_taps))
 $(eval $(call layout_stage,scan_swap,1_5_taps,1_6_scan_swap))
 $(eval $(call layout_stage,global_place,1_6_scan_swap,2_1_global_place))
 $(eval $(call layout_stage,scan_stitch,2_1_global_place,2_2_scan_stitch))
-$(eval $(call layout_stage,detail_place,2_2_scan_stitch,2_3_detail_place))
+$(eval $(call layout_stage,detail_place,2_2_scan_stitch,2_3_detail_place,flow/register_gates.tcl))
 # The tree builder's own options come from a hook
 export CTS_HOOK := tools/hooks/cts.tcl
 export FLOORPLAN_HOOK := tools/hooks/floorplan.tcl
 export REPORT_HOOK := tools/hooks/report.tcl
-$(eval $(call layout_stage,cts,2_3_detail_place,3_1_cts,flow/clock_report.tcl $(CTS_HOOK)))
+$(eval $(call layout_stage,cts,2_3_detail_place,3_1_cts,flow/clock_report.tcl flow/clock_check.tcl flow/register_gates.tcl $(CTS_HOOK)))
 $(eval $(call layout_stage,repair,3_1_cts,3_2_repair))
 $(eval $(call layout_stage,global_route,3_2_repair,4_1_global_route))
 $(eval $(call layout_stage,detail_route,4_1_global_route,4_2_detail_route))
@@ -95,6 +95,30 @@ timing-%: stage-$(TIMING_STAGE)
 		REPORT_STAGE=$(TIMING_STAGE) REPORT_MODE=$* REPORT_CORNER=$$corner $(LAYPNR) -threads $(THREADS) -exit flow/report.tcl \
 			> $(LOGS)/timing_$*_$$corner.log 2>&1 || { tail $(LOGS)/timing_$*_$$corner.log; exit 1; }; \
 		grep "setup WNS" $(LOGS)/timing_$*_$$corner.log; \
+	done
+
+# The clock tree stage's figures and checks again on its saved database, and
+# with settings that the checks must refuse
+.PHONY: check-clock-tree
+check-clock-tree: stage-3_1_cts
+	$(LAYPNR) -threads $(THREADS) -exit flow/check_clock_tree.tcl > $(LOGS)/check_clock_tree.log 2>&1 \
+		|| { grep "^FAIL" $(LOGS)/check_clock_tree.log; exit 1; }
+	@grep "clock tree checks" $(LOGS)/check_clock_tree.log
+	@if FLOW_SETTINGS_CASE=tests/cases/clock_tree_bad_settings.tcl $(LAYPNR) -threads $(THREADS) -exit flow/check_clock_tree.tcl \
+		> $(LOGS)/check_clock_tree_case.log 2>&1; then \
+		echo "clock tree checks passed settings that they must refuse"; exit 1; \
+	else grep "^FAIL" $(LOGS)/check_clock_tree_case.log | sed 's/$$/ (bad settings, as expected)/'; fi
+
+# Hold at FF between gated and ungated flops in every mode, on the final
+# database unless told
+GATED_STAGE ?= 5_1_fill
+.PHONY: gated-hold
+gated-hold: stage-$(GATED_STAGE)
+	@for mode in func mbist shift; do \
+		REPORT_STAGE=$(GATED_STAGE) REPORT_MODE=$$mode REPORT_CORNER=FF REPORT_GATED=1 \
+			$(LAYPNR) -threads $(THREADS) -exit flow/report.tcl > $(LOGS)/gated_hold_$$mode.log 2>&1 \
+			|| { tail -3 $(LOGS)/gated_hold_$$mode.log; exit 1; }; \
+		grep "gated hold" $(LOGS)/gated_hold_$$mode.log; \
 	done
 
 # The flow stops at a constraint that names nothing, as the layout tool
