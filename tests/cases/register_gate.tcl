@@ -1,9 +1,8 @@
-# A copy of a placed stage with one register gate put in front of the 46
-# flops of table line 5, for the clock tree checks and the hold report. CASE_ENABLE
-# early takes the enable from the line's staged select register, as the RTL
-# will; late takes it from the D input of posted_eligible, the table's
-# slowest path, so that the enable misses at SS; off takes test_mode, which
-# the functional modes hold at 0, so that the gate's flops get no clock.
+# One register gate before the 46 flops of table line 5, in a copy of a
+# placed stage. An early enable comes from the line's staged select register,
+# as the RTL's will; a late one from the D input of posted_eligible, the
+# table's slowest path, so that it misses at SS; an off one from test_mode,
+# which the functional modes hold at 0, so that the flops get no clock.
 
 source flow/settings.tcl
 set stage $env(CASE_STAGE)
