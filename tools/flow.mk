@@ -101,6 +101,7 @@ timing-%: stage-$(TIMING_STAGE)
 # with settings that the checks must refuse
 .PHONY: check-clock-tree
 check-clock-tree: stage-3_1_cts
+	@mkdir -p $(LOGS)
 	$(LAYPNR) -threads $(THREADS) -exit flow/check_clock_tree.tcl > $(LOGS)/check_clock_tree.log 2>&1 \
 		|| { grep "^FAIL" $(LOGS)/check_clock_tree.log; exit 1; }
 	@grep "clock tree checks" $(LOGS)/check_clock_tree.log
@@ -109,11 +110,36 @@ check-clock-tree: stage-3_1_cts
 		echo "clock tree checks passed settings that they must refuse"; exit 1; \
 	else grep "^FAIL" $(LOGS)/check_clock_tree_case.log | sed 's/$$/ (bad settings, as expected)/'; fi
 
+# One register gate before table line 5 in copies of the placed database
+# (tests/cases/register_gate.tcl): the clock tree stage must pass with an
+# early enable and stop with a late one, and the gated hold report must fail
+# when the gate is held off
+CASES = $(BUILD)/cases
+.PHONY: register-gate-cases
+register-gate-cases: stage-2_3_detail_place
+	@mkdir -p $(LOGS)
+	@for enable in early late off; do \
+		CASE_STAGE=2_3_detail_place CASE_ENABLE=$$enable CASE_OUT=$(CASES)/$$enable \
+			$(LAYPNR) -threads $(THREADS) -exit tests/cases/register_gate.tcl > $(LOGS)/case_$$enable.log 2>&1 \
+			|| { tail -3 $(LOGS)/case_$$enable.log; exit 1; }; \
+	done
+	FLOW_BUILD_DIR=$(CASES)/early $(LAYPNR) -threads $(THREADS) -exit flow/cts.tcl > $(LOGS)/case_early_cts.log 2>&1 \
+		|| { grep "^FAIL" $(LOGS)/case_early_cts.log; exit 1; }
+	@grep "clock tree checks" $(LOGS)/case_early_cts.log
+	@if FLOW_BUILD_DIR=$(CASES)/late $(LAYPNR) -threads $(THREADS) -exit flow/cts.tcl > $(LOGS)/case_late_cts.log 2>&1; then \
+		echo "clock tree stage passed a late register gate enable"; exit 1; \
+	else grep "^FAIL" $(LOGS)/case_late_cts.log | sed 's/$$/ (late enable, as expected)/'; fi
+	@if REPORT_STAGE=2_3_detail_place REPORT_MODE=func REPORT_CORNER=FF REPORT_GATED=1 FLOW_BUILD_DIR=$(CASES)/off \
+		$(LAYPNR) -threads $(THREADS) -exit flow/report.tcl > $(LOGS)/case_off_hold.log 2>&1; then \
+		echo "gated hold report passed untimed gated flops"; exit 1; \
+	else grep "gated hold" $(LOGS)/case_off_hold.log | tail -1 | sed 's/$$/ (held off, as expected)/'; fi
+
 # Hold at FF between gated and ungated flops in every mode, on the final
 # database unless told
 GATED_STAGE ?= 5_1_fill
 .PHONY: gated-hold
 gated-hold: stage-$(GATED_STAGE)
+	@mkdir -p $(LOGS)
 	@for mode in func mbist shift; do \
 		REPORT_STAGE=$(GATED_STAGE) REPORT_MODE=$$mode REPORT_CORNER=FF REPORT_GATED=1 \
 			$(LAYPNR) -threads $(THREADS) -exit flow/report.tcl > $(LOGS)/gated_hold_$$mode.log 2>&1 \
