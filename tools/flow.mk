@@ -42,7 +42,7 @@ endef
 
 .PHONY: stage-synth
 stage-synth:
-	$(call run_stage,$(BUILD)/synth/lahr_orb.v,$(RTL) design.json tools/synth.tcl $(FLOW_COMMON),$(GATESYN) tools/synth.tcl $(BUILD)/synth $(RTL),$(LOGS)/synth.log)
+	$(call run_stage,$(BUILD)/synth/lahr_orb.v,$(RTL) design.json tools/synth.tcl $(FLOW_COMMON),THREADS=$(THREADS) $(GATESYN) tools/synth.tcl $(BUILD)/synth $(RTL),$(LOGS)/synth.log)
 
 .PHONY: stage-1_1_floorplan
 stage-1_1_floorplan: stage-synth

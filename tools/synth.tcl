@@ -5,6 +5,8 @@ set rtl_files [lrange $argv 1 end]
 source flow/settings.tcl
 file mkdir $out_dir
 
+# make's THREADS, where it is given, also sets the threads of this step
+if {[info exists env(THREADS)]} { set threads $env(THREADS) }
 set_thread_count $threads
 read_liberty {*}$slow_libs
 set_dont_use $dont_use
