@@ -54,7 +54,8 @@ module lahr_orb #(
 
   localparam int IW = $clog2(CONFLICT_ENTRIES);
 
-  // Scan chains are stitched in the layout, which also connects scan_in and scan_en.
+  // Scan chains are stitched in the layout, which also connects scan_in and the scan flops' scan_en. Here
+  // scan_en is only the test enable of the register clock gates, so that every gated flop shifts.
   assign scan_out = '0;
 
   // Resets
@@ -99,6 +100,7 @@ module lahr_orb #(
     .reset        (apb_reset),
     .core_rst_n   (rst_n),
     .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .apb_sel      (apb_sel),
     .apb_enable   (apb_enable),
     .apb_write    (apb_write),
@@ -216,6 +218,7 @@ module lahr_orb #(
     .clk                  (clk),
     .reset                (core_reset),
     .reset_early          (core_reset_early),
+    .scan_en              (scan_en),
     .mesh_io_valid        (mesh_io_valid),
     .mesh_io_ready        (mesh_io_ready),
     .mesh_io_header       (mesh_io_header),
@@ -246,6 +249,7 @@ module lahr_orb #(
     .clk                    (clk),
     .reset                  (core_reset),
     .reset_early            (core_reset_early),
+    .scan_en                (scan_en),
     .mesh_cache_req_valid   (mesh_cache_req_valid),
     .mesh_cache_req_ready   (mesh_cache_req_ready),
     .mesh_cache_req         (mesh_cache_req),
@@ -290,6 +294,7 @@ module lahr_orb #(
   ) u_conflict_table (
     .clk                   (clk),
     .reset                 (core_reset),
+    .scan_en               (scan_en),
     .posted_valid          (posted_valid),
     .posted_line           (posted_line),
     .request_valid         (request_valid),
@@ -327,6 +332,7 @@ module lahr_orb #(
     .clk                    (clk),
     .reset                  (core_reset),
     .reset_early            (core_reset_early),
+    .scan_en                (scan_en),
     .bist_mode              (bist_mode),
     .eligible               (eligible),
     .posted_head            (posted_head),

@@ -4,13 +4,15 @@
 // A synchronized core-in-reset flag ends a pending core access, or one made
 // during a core reset, with apb_slverr. After its reset the core serves nothing
 // until it has seen that flag come and go with the request low, so an access
-// never takes effect twice, nor after a reset that ended it.
+// never takes effect twice, nor after a reset that ended it. The held request
+// fields and both read data registers sit behind clock gates.
 
 module orb_apb_regs (
   input  logic        apb_clk,
   input  logic        reset,
   input  logic        core_rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        apb_sel,
   input  logic        apb_enable,
@@ -99,19 +101,29 @@ module orb_apb_regs (
   assign core_answer = request && acknowledge_sync;
   assign core_abort = busy && core_in_reset;
 
-  always_ff @(posedge apb_clk) begin
-    if (setup_phase && is_core && !busy) begin
-      request_word <= word[3:0];
-      request_write <= apb_write;
-      request_control_write <= apb_write && is_control && apb_strb[0];
-      request_control_value <= apb_wdata[1:0];
-    end
+  logic request_fields_clock;
+
+  orb_clock_gate u_request_fields_gate (
+    .clk         (apb_clk),
+    .enable      (setup_phase && is_core && !busy),
+    .test_enable (scan_en),
+    .gated_clk   (request_fields_clock)
+  );
+
+  always_ff @(posedge request_fields_clock) begin
+    request_word <= word[3:0];
+    request_write <= apb_write;
+    request_control_write <= apb_write && is_control && apb_strb[0];
+    request_control_value <= apb_wdata[1:0];
   end
 
   // Access state and response
   logic ready;
   logic slverr;
   logic [31:0] rdata;
+  logic local_answer;
+
+  assign local_answer = setup_phase && !issue && !ready && !(is_core && !core_in_reset);
 
   always_ff @(posedge apb_clk) begin
     if (reset) begin
@@ -119,19 +131,16 @@ module orb_apb_regs (
       request <= 1'b0;
       ready <= 1'b0;
       slverr <= 1'b0;
-      rdata <= '0;
     end else if (core_abort) begin
       busy <= 1'b0;
       request <= 1'b0;
       ready <= 1'b1;
       slverr <= 1'b1;
-      rdata <= '0;
     end else if (core_answer) begin
       busy <= 1'b0;
       request <= 1'b0;
       ready <= 1'b1;
       slverr <= 1'b0;
-      rdata <= request_write ? '0 : core_read_data;
     end else if (issue) begin
       request <= 1'b1;
     end else if (ready) begin
@@ -142,13 +151,30 @@ module orb_apb_regs (
     end else if (setup_phase) begin
       ready <= 1'b1;
       slverr <= is_core || !(is_id || is_status);
-      if (!apb_write && is_id) begin
-        rdata <= ID_VALUE;
-      end else if (!apb_write && is_status) begin
-        rdata <= {31'd0, core_in_reset};
-      end else begin
-        rdata <= '0;
-      end
+    end
+  end
+
+  // Read data, loaded by the same branches as the response above
+  logic rdata_clock;
+
+  orb_clock_gate u_rdata_gate (
+    .clk         (apb_clk),
+    .enable      (reset || core_abort || core_answer || local_answer),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clock)
+  );
+
+  always_ff @(posedge rdata_clock) begin
+    if (reset || core_abort) begin
+      rdata <= '0;
+    end else if (core_answer) begin
+      rdata <= request_write ? '0 : core_read_data;
+    end else if (!apb_write && is_id) begin
+      rdata <= ID_VALUE;
+    end else if (!apb_write && is_status) begin
+      rdata <= {31'd0, core_in_reset};
+    end else begin
+      rdata <= '0;
     end
   end
 
@@ -233,10 +259,17 @@ module orb_apb_regs (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (serve) begin
-      core_read_data <= read_value;
-    end
+  logic core_read_data_clock;
+
+  orb_clock_gate u_core_read_data_gate (
+    .clk         (clk),
+    .enable      (serve),
+    .test_enable (scan_en),
+    .gated_clk   (core_read_data_clock)
+  );
+
+  always_ff @(posedge core_read_data_clock) begin
+    core_read_data <= read_value;
   end
 
 endmodule

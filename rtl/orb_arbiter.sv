@@ -10,6 +10,7 @@ module orb_arbiter #(
   input  logic          clk,
   input  logic          reset,
   input  logic          reset_early,
+  input  logic          scan_en,
   input  logic          bist_mode,
 
   input  logic [5:0]    eligible,
@@ -297,11 +298,21 @@ module orb_arbiter #(
   assign link_slot_data = slot_data;
   assign link_slot_sideband = slot_sideband;
 
-  always_ff @(posedge clk) begin
+  // Slot count, gated on the slots it counts
+  logic slot_count_clock;
+
+  orb_clock_gate u_slot_count_gate (
+    .clk         (clk),
+    .enable      (reset || slot_valid),
+    .test_enable (scan_en),
+    .gated_clk   (slot_count_clock)
+  );
+
+  always_ff @(posedge slot_count_clock) begin
     if (reset) begin
       slot_count <= '0;
     end else begin
-      slot_count <= slot_count + 32'(slot_valid);
+      slot_count <= slot_count + 32'd1;
     end
   end
 

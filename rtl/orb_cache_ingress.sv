@@ -2,7 +2,8 @@
 // Three port registers take cache requests, responses and data, and in the next cycle write them into their
 // rings. A request goes to the line of its conflict table entry, responses use 32 lines and data 64 lines.
 // Each request also records the youngest response not yet chosen, counting one in the response port register,
-// and the table keeps that as the request's GO wait until the response's choice pulse.
+// and the table keeps that as the request's GO wait until the response's choice pulse. The port registers stay
+// on the clock, and the tails and the last response index loaded from them are gated.
 module orb_cache_ingress #(
   parameter int CONFLICT_ENTRIES = 48,
   localparam int IW = $clog2(CONFLICT_ENTRIES)
@@ -10,6 +11,7 @@ module orb_cache_ingress #(
   input  logic          clk,
   input  logic          reset,
   input  logic          reset_early,
+  input  logic          scan_en,
 
   input  logic          mesh_cache_req_valid,
   output logic          mesh_cache_req_ready,
@@ -111,29 +113,56 @@ module orb_cache_ingress #(
   assign response_used_next = response_used + 6'(response_port_valid) - 6'(response_chosen);
   assign data_used_next = data_used + 7'(data_port_valid) - 7'(data_chosen);
 
-  always_ff @(posedge clk) begin
+  // Tails, gated
+  logic response_tail_clock;
+  logic data_tail_clock;
+
+  orb_clock_gate u_response_tail_gate (
+    .clk         (clk),
+    .enable      (reset || response_port_valid),
+    .test_enable (scan_en),
+    .gated_clk   (response_tail_clock)
+  );
+
+  orb_clock_gate u_data_tail_gate (
+    .clk         (clk),
+    .enable      (reset || data_port_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_tail_clock)
+  );
+
+  always_ff @(posedge response_tail_clock) begin
     if (reset) begin
       response_tail <= '0;
+    end else begin
+      response_tail <= response_tail + 1'b1;
+    end
+  end
+
+  always_ff @(posedge data_tail_clock) begin
+    if (reset) begin
+      data_tail <= '0;
+    end else begin
+      data_tail <= data_tail + 1'b1;
+    end
+  end
+
+  // Heads and counts
+  always_ff @(posedge clk) begin
+    if (reset) begin
       response_head <= '0;
       response_used <= '0;
       response_unchosen <= '0;
-      data_tail <= '0;
       data_head <= '0;
       data_used <= '0;
       data_unchosen <= '0;
     end else begin
-      if (response_port_valid) begin
-        response_tail <= response_tail + 1'b1;
-      end
       if (grant_response) begin
         response_head <= response_head + 1'b1;
       end
       response_used <= response_used_next;
       response_unchosen <= response_unchosen + 6'(response_port_valid) - 6'(grant_response);
 
-      if (data_port_valid) begin
-        data_tail <= data_tail + 1'b1;
-      end
       if (grant_data) begin
         data_head <= data_head + 1'b1;
       end
@@ -165,10 +194,17 @@ module orb_cache_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (response_port_valid) begin
-      last_response_index <= response_tail;
-    end
+  logic last_response_index_clock;
+
+  orb_clock_gate u_last_response_index_gate (
+    .clk         (clk),
+    .enable      (response_port_valid),
+    .test_enable (scan_en),
+    .gated_clk   (last_response_index_clock)
+  );
+
+  always_ff @(posedge last_response_index_clock) begin
+    last_response_index <= response_tail;
   end
 
   assign request_go_wait = response_port_valid || (last_response_pending && !last_response_chosen);

@@ -3,13 +3,15 @@
 // cache request, each a ring in arrival order. A new entry is compared in the cycle after its port register
 // captures it, against the other side's valid entries and port register, and waits on the youngest older match.
 // Waits are cleared by the free pulse of the named entry, which fires as that message's last slot is loaded
-// into the slot register, so a reused index never holds a stale wait.
+// into the slot register, so a reused index never holds a stale wait. Each entry's line and indexes sit behind
+// clock gates of their own, which open only in the cycle that writes them.
 module orb_conflict_table #(
   parameter int CONFLICT_ENTRIES = 48,
   localparam int IW = $clog2(CONFLICT_ENTRIES)
 ) (
   input  logic          clk,
   input  logic          reset,
+  input  logic          scan_en,
 
   input  logic          posted_valid,
   input  logic [45:0]   posted_line,
@@ -104,6 +106,15 @@ module orb_conflict_table #(
         || ((|(staged_select & select)) && staged_wait);
   endfunction
 
+  // Entries whose line equals a given line
+  function automatic logic [N-1:0] line_matches(input logic [45:0] lines [N], input logic [45:0] line);
+    logic [N-1:0] found;
+    for (int i = 0; i < N; i++) begin
+      found[i] = lines[i] == line;
+    end
+    line_matches = found;
+  endfunction
+
   function automatic logic go_held(input logic [N-1:0] waits, input logic [4:0] indexes [N], input logic [N-1:0] select,
                                    input logic pulse, input logic [4:0] pulse_index);
     logic [4:0] selected_index;
@@ -154,14 +165,18 @@ module orb_conflict_table #(
   logic         posted_wait;
   logic         request_new_wait;
 
+  logic [N-1:0] posted_matches;
+  logic [N-1:0] request_matches;
+
   // A posted write in its port register in the same cycle is the older, so it counts at the place it takes now.
   assign port_hit = posted_valid && (posted_line == request_line);
+  assign posted_matches = line_matches(request_entry_line, posted_line);
+  assign request_matches = line_matches(write_line, request_line);
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      posted_hits[i] = request_entry_valid[i] && !request_freed[i] && (request_entry_line[i] == posted_line);
-      request_hits[i] = (write_valid[i] && !write_freed[i] && (write_line[i] == request_line))
-                     || (port_hit && write_tail_select[i]);
+      posted_hits[i] = request_entry_valid[i] && !request_freed[i] && posted_matches[i];
+      request_hits[i] = (write_valid[i] && !write_freed[i] && request_matches[i]) || (port_hit && write_tail_select[i]);
     end
   end
 
@@ -234,14 +249,31 @@ module orb_conflict_table #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < N; i++) begin
-      if (posted_valid && write_tail_select[i]) begin
-        write_line[i] <= posted_line;
-      end
-      if (write_staged_select[i]) begin
-        write_wait_index[i] <= write_staged_index;
-      end
+  // Write side lines and wait indexes, gated by entry
+  for (genvar i = 0; i < N; i++) begin : g_write_entry
+    logic line_clock;
+    logic wait_index_clock;
+
+    orb_clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (posted_valid && write_tail_select[i]),
+      .test_enable (scan_en),
+      .gated_clk   (line_clock)
+    );
+
+    orb_clock_gate u_wait_index_gate (
+      .clk         (clk),
+      .enable      (write_staged_select[i]),
+      .test_enable (scan_en),
+      .gated_clk   (wait_index_clock)
+    );
+
+    always_ff @(posedge line_clock) begin
+      write_line[i] <= posted_line;
+    end
+
+    always_ff @(posedge wait_index_clock) begin
+      write_wait_index[i] <= write_staged_index;
     end
   end
 
@@ -264,58 +296,127 @@ module orb_conflict_table #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < N; i++) begin
-      if (request_valid && request_tail_select[i]) begin
-        request_entry_line[i] <= request_line;
-        go_wait_index[i] <= request_go_index;
-      end
-      if (request_staged_select[i]) begin
-        request_wait_index[i] <= request_staged_index;
-      end
+  // Request side lines, GO indexes and wait indexes, gated by entry. The line and the GO index are written
+  // together and share a gate.
+  for (genvar i = 0; i < N; i++) begin : g_request_entry
+    logic line_clock;
+    logic wait_index_clock;
+
+    orb_clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (request_valid && request_tail_select[i]),
+      .test_enable (scan_en),
+      .gated_clk   (line_clock)
+    );
+
+    orb_clock_gate u_wait_index_gate (
+      .clk         (clk),
+      .enable      (request_staged_select[i]),
+      .test_enable (scan_en),
+      .gated_clk   (wait_index_clock)
+    );
+
+    always_ff @(posedge line_clock) begin
+      request_entry_line[i] <= request_line;
+      go_wait_index[i] <= request_go_index;
+    end
+
+    always_ff @(posedge wait_index_clock) begin
+      request_wait_index[i] <= request_staged_index;
     end
   end
 
-  // Ring pointers, also kept one-hot and as a below-tail mask so that no decoder sits on the compare
-  always_ff @(posedge clk) begin
+  // Ring pointers, also kept one-hot and as a below-tail mask so that no decoder sits on the compare. Each
+  // pointer and its copies share a gate, which opens on the reset or on the pulse that moves the pointer.
+  logic write_tail_clock;
+  logic write_oldest_clock;
+  logic request_tail_clock;
+  logic request_oldest_clock;
+
+  orb_clock_gate u_write_tail_gate (
+    .clk         (clk),
+    .enable      (reset || posted_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_tail_clock)
+  );
+
+  orb_clock_gate u_write_oldest_gate (
+    .clk         (clk),
+    .enable      (reset || free_posted),
+    .test_enable (scan_en),
+    .gated_clk   (write_oldest_clock)
+  );
+
+  orb_clock_gate u_request_tail_gate (
+    .clk         (clk),
+    .enable      (reset || request_valid),
+    .test_enable (scan_en),
+    .gated_clk   (request_tail_clock)
+  );
+
+  orb_clock_gate u_request_oldest_gate (
+    .clk         (clk),
+    .enable      (reset || free_request),
+    .test_enable (scan_en),
+    .gated_clk   (request_oldest_clock)
+  );
+
+  always_ff @(posedge write_tail_clock) begin
     if (reset) begin
       write_tail_select <= N'(1);
       write_below_tail <= '0;
+    end else begin
+      write_tail_select <= rotate(write_tail_select);
+      write_below_tail <= write_tail_select[N-1] ? '0 : (write_below_tail | write_tail_select);
+    end
+  end
+
+  always_ff @(posedge write_oldest_clock) begin
+    if (reset) begin
       write_oldest <= '0;
       write_oldest_select <= N'(1);
-      write_choice <= N'(1);
-      write_unchosen <= '0;
+    end else begin
+      write_oldest <= next_index(write_oldest);
+      write_oldest_select <= rotate(write_oldest_select);
+    end
+  end
+
+  always_ff @(posedge request_tail_clock) begin
+    if (reset) begin
       request_tail <= '0;
       request_tail_select <= N'(1);
       request_below_tail <= '0;
+    end else begin
+      request_tail <= next_index(request_tail);
+      request_tail_select <= rotate(request_tail_select);
+      request_below_tail <= request_tail_select[N-1] ? '0 : (request_below_tail | request_tail_select);
+    end
+  end
+
+  always_ff @(posedge request_oldest_clock) begin
+    if (reset) begin
       request_oldest <= '0;
       request_oldest_select <= N'(1);
+    end else begin
+      request_oldest <= next_index(request_oldest);
+      request_oldest_select <= rotate(request_oldest_select);
+    end
+  end
+
+  // Choice pointers and counts, on the ungated clock because the grant comes late in the cycle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_choice <= N'(1);
+      write_unchosen <= '0;
       request_head <= '0;
       request_choice <= N'(1);
       request_unchosen <= '0;
     end else begin
-      if (posted_valid) begin
-        write_tail_select <= rotate(write_tail_select);
-        write_below_tail <= write_tail_select[N-1] ? '0 : (write_below_tail | write_tail_select);
-      end
-      if (free_posted) begin
-        write_oldest <= next_index(write_oldest);
-        write_oldest_select <= rotate(write_oldest_select);
-      end
       if (grant_posted) begin
         write_choice <= rotate(write_choice);
       end
       write_unchosen <= write_unchosen + (IW+1)'(posted_valid) - (IW+1)'(grant_posted);
 
-      if (request_valid) begin
-        request_tail <= next_index(request_tail);
-        request_tail_select <= rotate(request_tail_select);
-        request_below_tail <= request_tail_select[N-1] ? '0 : (request_below_tail | request_tail_select);
-      end
-      if (free_request) begin
-        request_oldest <= next_index(request_oldest);
-        request_oldest_select <= rotate(request_oldest_select);
-      end
       if (grant_request) begin
         request_head <= next_index(request_head);
         request_choice <= rotate(request_choice);
@@ -380,10 +481,25 @@ module orb_conflict_table #(
     if (reset) begin
       posted_held <= 1'b0;
       request_held <= 1'b0;
-      hold_count <= '0;
     end else begin
       posted_held <= posted_valid && posted_wait;
       request_held <= request_valid && request_new_wait;
+    end
+  end
+
+  logic hold_count_clock;
+
+  orb_clock_gate u_hold_count_gate (
+    .clk         (clk),
+    .enable      (reset || posted_held || request_held),
+    .test_enable (scan_en),
+    .gated_clk   (hold_count_clock)
+  );
+
+  always_ff @(posedge hold_count_clock) begin
+    if (reset) begin
+      hold_count <= '0;
+    end else begin
       hold_count <= hold_count + {30'd0, posted_held && request_held, posted_held != request_held};
     end
   end

@@ -3,12 +3,14 @@
 // header and payload into that class's ring of the io stores (posted lines 0 to 63, non-posted 64 to 95,
 // completions 96 to 127). A non-posted request or completion records the line of the youngest posted write
 // still waiting to be chosen, and is not offered to the arbiter until that write's choice pulse clears the wait.
+// The port registers stay on the clock, and the ring fields and tails loaded from them are gated.
 module orb_io_ingress #(
   parameter int CONFLICT_ENTRIES = 48
 ) (
   input  logic          clk,
   input  logic          reset,
   input  logic          reset_early,
+  input  logic          scan_en,
 
   input  logic          mesh_io_valid,
   output logic [2:0]    mesh_io_ready,
@@ -170,30 +172,48 @@ module orb_io_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (port_valid[0]) begin
-      last_posted_line <= posted_tail;
-    end
+  logic last_posted_line_clock;
+
+  orb_clock_gate u_last_posted_line_gate (
+    .clk         (clk),
+    .enable      (port_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (last_posted_line_clock)
+  );
+
+  always_ff @(posedge last_posted_line_clock) begin
+    last_posted_line <= posted_tail;
   end
 
   // Posted ring. It needs no count of its own, because every posted write also holds one of at most 48
   // write-side table entries, so the 64 lines never run out.
   logic [63:0] posted_has_data;
+  logic        posted_tail_clock;
 
-  always_ff @(posedge clk) begin
+  orb_clock_gate u_posted_tail_gate (
+    .clk         (clk),
+    .enable      (reset || port_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (posted_tail_clock)
+  );
+
+  always_ff @(posedge posted_tail_clock) begin
     if (reset) begin
       posted_tail <= '0;
-      posted_head <= '0;
     end else begin
-      if (port_valid[0]) begin
-        posted_tail <= posted_tail + 1'b1;
-      end
-      if (grant[0]) begin
-        posted_head <= posted_head + 1'b1;
-      end
+      posted_tail <= posted_tail + 1'b1;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      posted_head <= '0;
+    end else if (grant[0]) begin
+      posted_head <= posted_head + 1'b1;
+    end
+  end
+
+  // One bit a line is too few for a gate of its own
   always_ff @(posedge clk) begin
     if (port_valid[0]) begin
       posted_has_data[posted_tail] <= port_header[126];
@@ -242,40 +262,89 @@ module orb_io_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (port_valid[1]) begin
-      nonposted_has_data[nonposted_tail] <= port_header[126];
-      nonposted_wait_line[nonposted_tail] <= last_posted_line;
-    end
-    if (port_valid[2]) begin
-      completion_has_data[completion_tail] <= port_header[126];
-      completion_wait_line[completion_tail] <= last_posted_line;
+  // Line fields, gated by line: the data flag and the wait line are written together
+  for (genvar i = 0; i < CLASS_LINES; i++) begin : g_nonposted_line
+    logic wait_line_clock;
+
+    orb_clock_gate u_wait_line_gate (
+      .clk         (clk),
+      .enable      (port_valid[1] && nonposted_tail == 5'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (wait_line_clock)
+    );
+
+    always_ff @(posedge wait_line_clock) begin
+      nonposted_has_data[i] <= port_header[126];
+      nonposted_wait_line[i] <= last_posted_line;
     end
   end
 
-  always_ff @(posedge clk) begin
+  for (genvar i = 0; i < CLASS_LINES; i++) begin : g_completion_line
+    logic wait_line_clock;
+
+    orb_clock_gate u_wait_line_gate (
+      .clk         (clk),
+      .enable      (port_valid[2] && completion_tail == 5'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (wait_line_clock)
+    );
+
+    always_ff @(posedge wait_line_clock) begin
+      completion_has_data[i] <= port_header[126];
+      completion_wait_line[i] <= last_posted_line;
+    end
+  end
+
+  // Tails, gated
+  logic nonposted_tail_clock;
+  logic completion_tail_clock;
+
+  orb_clock_gate u_nonposted_tail_gate (
+    .clk         (clk),
+    .enable      (reset || port_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (nonposted_tail_clock)
+  );
+
+  orb_clock_gate u_completion_tail_gate (
+    .clk         (clk),
+    .enable      (reset || port_valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (completion_tail_clock)
+  );
+
+  always_ff @(posedge nonposted_tail_clock) begin
     if (reset) begin
       nonposted_tail <= '0;
+    end else begin
+      nonposted_tail <= nonposted_tail + 1'b1;
+    end
+  end
+
+  always_ff @(posedge completion_tail_clock) begin
+    if (reset) begin
+      completion_tail <= '0;
+    end else begin
+      completion_tail <= completion_tail + 1'b1;
+    end
+  end
+
+  // Heads and counts
+  always_ff @(posedge clk) begin
+    if (reset) begin
       nonposted_head <= '0;
       nonposted_used <= '0;
       nonposted_unchosen <= '0;
-      completion_tail <= '0;
       completion_head <= '0;
       completion_used <= '0;
       completion_unchosen <= '0;
     end else begin
-      if (port_valid[1]) begin
-        nonposted_tail <= nonposted_tail + 1'b1;
-      end
       if (grant[1]) begin
         nonposted_head <= nonposted_head + 1'b1;
       end
       nonposted_used <= nonposted_used_next;
       nonposted_unchosen <= nonposted_unchosen + 6'(port_valid[1]) - 6'(grant[1]);
 
-      if (port_valid[2]) begin
-        completion_tail <= completion_tail + 1'b1;
-      end
       if (grant[2]) begin
         completion_head <= completion_head + 1'b1;
       end
