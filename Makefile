@@ -69,7 +69,7 @@ views: $(VIEWS_DEPS) $(VIEWS_TARGETS)
 RUN ?= unrecorded run
 # The tables and figures that the run itself writes do not count as changes
 # of the tree
-GENERATED_DOCS = doc/macro_slack.rst doc/bist_results.rst runs/signoff.csv
+GENERATED_DOCS = doc/macro_slack.rst doc/bist_results.rst doc/register_gates.rst runs/signoff.csv
 COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD -- . $(foreach doc,$(GENERATED_DOCS),':!$(doc)') 2>/dev/null || echo ' with uncommitted changes')
 check-macro-slack: view-abstract
 	python3 signoff/checks/macro_slack.py --netlist $(FINAL)/lahr_orb.v --spef $(FINAL)/lahr_orb.spef \
@@ -95,6 +95,20 @@ check-utilization: $(FINAL_STAGE)
 		--synth $(BUILD)/synth/lahr_orb.v > $(LOGS)/utilization_case.txt 2>&1; then \
 		echo "utilization check passed a database over its limits"; exit 1; \
 	else grep -c "^FAIL" $(LOGS)/utilization_case.txt | sed 's/$$/ faults found in the bad database, as expected/'; fi
+
+# Register clock gates of the synthesized netlist against the RTL, written to
+# their table page. The check must also refuse a netlist in which one register
+# gate carries a macro gate's name, which the layout would take for a 41st macro
+# gate.
+REGISTER_GATES_EDIT := s/u_conflict_table\.g_write_entry\[0\]\.u_line_gate\.u_icg/u_conflict_table.g_write_entry[0].u_line_clock_gate.u_icg/
+.PHONY: register-gates
+register-gates: stage-synth
+	python3 signoff/checks/register_gates.py --netlist $(BUILD)/synth/lahr_orb.v --commit "$(COMMIT)" --table doc/register_gates.rst
+	@sed '$(REGISTER_GATES_EDIT)' $(BUILD)/synth/lahr_orb.v > $(LOGS)/register_gates_bad.v
+	@if cmp -s $(BUILD)/synth/lahr_orb.v $(LOGS)/register_gates_bad.v; then echo "bad case: the edit renamed no gate"; exit 1; fi
+	@if python3 signoff/checks/register_gates.py --netlist $(LOGS)/register_gates_bad.v > $(LOGS)/register_gates_case.txt 2>&1; then \
+		echo "register gate check passed a netlist with a register gate named like a macro gate"; exit 1; \
+	else grep "^FAIL" $(LOGS)/register_gates_case.txt | sed 's/$$/ (bad case, as expected)/'; fi
 
 # Whole sign-off of release 2.0, the 1.2 GHz grade: release 1.1 rebuilt from
 # its own commit (the start of the frozen check), the grade's layout to GDS,

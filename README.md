@@ -143,6 +143,7 @@ when it is missing.
 | `make release-1.0`, `make release-1.1` | a release rebuilt from its own commit in `build/release-VERSION/src`, its final DEF checked against `releases/` (outside CI) |
 | `make signoff` | release 2.0: `make release-1.1` (the frozen start), the grade to GDS, the sign-off of `signoff/lahr_orb_1200.toml` (about an hour), then the project's own checks, the scan pattern of the final netlist, the per-macro slack table and `make views` |
 | `make views` | the hand-off views (GDS, final netlist and its scan chain file, block abstract, Liberty of each mode at SS and FF, parasitics, standalone constraints of each mode, memory test results), each read back by a check of its own; see the [integration notes](doc/integration.rst) |
+| `make register-gates` | the register clock gates of the synthesized netlist checked against the RTL (every gate present, at least 4 flops each, only its own registers, exactly 40 macro gates) and written to `doc/register_gates.rst`, with a bad case that must fail |
 | `make check-macro-slack`, `make check-utilization` | the per-macro slack table, and the utilization, SLVT share and leakage of the final database |
 | `make early` | `signoff run --early` on the placed database; it fails on the lock while main's bench differs from the locked copy |
 | `make check-floorplan` | the floorplan and scan targets of the placed database |
@@ -160,4 +161,5 @@ when it is missing.
 - [Verification plan](doc/verification.rst)
 - [Integration notes](doc/integration.rst)
 - [Memory test results](doc/bist_results.rst) and [macro setup slack](doc/macro_slack.rst)
+- [Register clock gates](doc/register_gates.rst), generated from the RTL and the synthesized netlist
 - [Runs](runs/runs.rst)
