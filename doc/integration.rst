@@ -251,7 +251,8 @@ Scan
    * - port
      - use
    * - ``scan_en``
-     - shift enable of the scan flops
+     - shift enable of the scan flops, and from release 2.1 on the test
+       enable of the register clock gates
    * - ``test_mode``
      - bypasses the reset synchronizer stages, so each reset port drives its
        domain's reset directly, and holds the 20 macros idle
@@ -272,6 +273,14 @@ otherwise find every macro idle. Release 1.0 clocked all 20 macros in every
 shift cycle and let a capture pulse write any macro whose enable was 1, and
 release 1.1 changed this after the RTL freeze. After scan test, apply all
 three resets as at power-up before any traffic or memory test run.
+
+From release 2.1 on, 6,160 of the 9,181 flops sit behind 272 register clock
+gates (cell ``ICGx1_ASAP7_75t_R``), whose test enable is ``scan_en``. In
+shift every such gate is open, so the chains shift as before. In capture a
+gated register takes the capture pulse only where its functional enable is
+high, so pattern generation must model the gates, which the scan-inserted
+netlist holds as cells. The gates change no port, pin, chain or clock
+domain, and the block is the same cycle for cycle at its ports.
 
 The chain file beside the scan-inserted netlist gives, for each chain, its
 ``scan_in`` and ``scan_out`` ports, its clock, its length and its flops in order

@@ -386,6 +386,99 @@ Clocks and resets
 The three clocks are asynchronous to each other. There are no generated or
 divided clocks. In scan shift every clock port is driven at 10 ns.
 
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Most registers of the block keep their value in nearly every cycle. The
+conflict table's 96 entry lines of 46 bits, for example, change in fewer than
+0.3% of the workload's cycles. In release 2.0 every one of the 9,181 flops
+still took every clock edge, and their clock pins drew about 11 mW at TT
+(run r14). From release 2.1 on, the registers that load rarely, on an
+enable that is known early in the cycle, sit behind clock gates of their
+own. The Register clock gates page lists every gate with its registers,
+flops and enable. ``make register-gates`` writes it from the RTL and the
+synthesized netlist and stops on a gate that breaks the rules below.
+
+Each gate is an ``orb_clock_gate`` (the kit's ``ICGx1_ASAP7_75t_R``) written
+in the RTL, one for each register or for each entry of a register array.
+Synthesis infers none, so every gate has a name, runs in the testbench and
+is reached by the mutants. A gate's enable is exactly the condition under
+which its flops load. The gated ``always_ff`` has no enable of its own, so
+the flops lose their hold multiplexers and the gate alone keeps their
+value. A register that clears on the domain's synchronous ``reset`` opens
+its gate on ``reset`` as well, and so takes its reset value in the reset
+cycles like any other flop. Fields of one entry that are written together
+share a gate, and no gate drives fewer than 4 flops.
+
+Take request entry 7 of the table. Its 46-bit line and its 5-bit GO index
+are written in the cycle in which ``request_valid`` and
+``request_tail_select[7]`` are both high. One gate,
+``u_conflict_table.g_request_entry[7].u_line_gate``, opens on exactly that
+AND and drives all 51 flops, which see no clock edge in any other cycle.
+The entry's wait index is written one cycle later, on the staged select,
+and has a gate of its own.
+
+Every enable on ``clk`` comes from registers, through no more than an AND, an
+OR or the decode of a registered pointer: the valid bit of a port register with a
+one-hot tail or a staged select, a registered free pulse, the reset, or a
+counted event of the cycle before. We keep them that simple because a
+gate's enable setup is about 40 ps longer than a flop's, and its clock pin
+runs ahead of its flops by the delay of its own subtree, 30 to 100 ps. In
+the synthesized netlist, timed with ideal clocks and no wires at SS, the
+table's line enables settle about 240 ps into the cycle and the io wait line
+enables about 310 ps. The two gates of the APB side take their enables from
+the APB inputs, which leave half of the 10 ns period.
+
+The registers below have an enable in the RTL and stay on the ungated
+clock in this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - registers
+     - why they stay ungated
+   * - mesh port registers: ``port_header``, ``port_data`` and
+       ``port_class`` of the io ingress, ``request_port``, ``response_port``
+       and ``data_port`` of the cache ingress
+     - their enables are the mesh valid inputs, whose budget leaves only
+       +65.7 ps at SS (run r12), less than a gate's enable needs over a
+       subtree of up to 512 flops
+   * - heads and choice pointers (``posted_head``, ``nonposted_head``,
+       ``completion_head``, ``nonposted_select``, ``completion_select``,
+       ``posted_pulse_line``, ``response_head``, ``data_head``,
+       ``response_chosen_index``, ``write_choice``, ``request_head``,
+       ``request_choice``), the arbiter's ``after_last``,
+       ``pending_address`` and ``address_channel``, and the credit counters
+     - they load on the arbiter's grant, a combinational choice that
+       reaches its registers only about 540 ps into the cycle in the same
+       synthesized timing
+   * - ``posted_has_data`` and one-bit control flops (``busy``, ``ready``,
+       ``io_enable``, the pending and armed flags)
+     - fewer than 4 flops load on one enable
+   * - memory test sequencer, settle counter and fail bits
+     - their loads are nested in the sequencer's states, and the unit is
+       idle in functional use
+   * - register segment
+     - 22 flops on the 50 MHz ``tdr_tck``, for a gain of about a microwatt
+
+The test enable of every register gate is ``scan_en``, which the top routes
+down to the units. In shift every register gate is open and every gated
+flop shifts. In capture (``scan_en`` at 0) each gate follows its functional
+enable, so a capture pulse loads a gated register only where its enable is
+high. The macro wrappers' gates are unchanged: their test enable is tied
+low and ``test_mode`` holds their enables off (see Scan). The layout finds
+those 40 gates by their instance names (``u_write_clock_gate`` and
+``u_read_clock_gate`` of each wrapper) to give them the macro clock
+advance, so every register gate is named ``u_<field>_gate``, for example
+``u_conflict_table.g_write_entry[3].u_line_gate`` or
+``u_apb_regs.u_rdata_gate``, and no register gate name ends in
+``_clock_gate``.
+
+Without the hold multiplexers of the 6,160 gated flops, synthesis of the
+gated RTL gives 29,948 cells against 40,359 for release 2.0's RTL, with the
+same 9,181 flops and 272 register gates beside the 40 macro gates.
+
 Reset synchronizer
 ~~~~~~~~~~~~~~~~~~
 
@@ -634,7 +727,7 @@ and the core domain the other 18 (see Flop and chain estimates).
 
 The macros are held idle whenever ``test_mode`` is 1, in shift and in capture
 alike. Each wrapper forces its write and read enables low, both into its two
-clock gates and into the macro's ``wen_in`` and ``ren_in``, and the clock
+clock gates and into the macro's ``wen_in`` and ``ren_in``, and these clock
 gates' test enable is tied low, so no macro sees a clock edge. Otherwise the
 enables, addresses and data would come from scan flops, all 20 macros would
 be clocked in every shift cycle, and a capture pulse would write whatever was
@@ -650,6 +743,10 @@ clocked throughout shift. The bench's scan test run raises ``test_mode`` in
 mid-traffic, first for at-speed capture cycles alone and then for shift and
 capture rounds, and fails if any slot shows that a store was written or read
 while ``test_mode`` was high.
+
+The register clock gates work the other way round. Their test enable is
+``scan_en``, so every gated flop shifts, and in capture they follow their
+functional enables (see Register clock gates).
 
 Modes and constraints
 ---------------------

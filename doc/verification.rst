@@ -238,6 +238,21 @@ seen at the ports:
      - The write goes to a line of a message that the run discards. The
        select follows four cycles later, and no chosen slot reads that line.
 
+The register clock gates of release 2.1 move the draw, and one new survivor
+could be seen at the ports by a run that the locked bench does not have:
+``posted_valid`` inverted in the enable of ``g_write_entry[26].u_line_gate``.
+Entry 26 then takes the line of whatever the io port register held in the
+cycles before its posted write, and not the write's own line. With that
+mutant put in by hand, 16 of the 19 posted writes that ``+test=conflict``
+stores in entry 26 keep a wrong line, but every cache request to their line
+also matches another posted write to the same line, and the bench sees no
+slot change. A run in which one cache request conflicts with one lone
+posted write in each write entry in turn would catch it. On that RTL the
+function checks give 100% of 732 lines and 290 branches, and 29 of 30 and
+17 of 20 mutants (one more proved equivalent), with the element bit, the
+cache request port register and the io payload write as the other
+survivors.
+
 The 1.2 GHz grade
 -----------------
 
