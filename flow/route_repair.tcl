@@ -34,6 +34,8 @@ detailed_placement
 global_route
 detailed_route -output_drc $build_dir/drc_4_3.rpt -bottom_routing_layer $bottom_routing_layer \
     -top_routing_layer $top_routing_layer -verbose 1
+source flow/route_mend.tcl
+mend_route_violations $build_dir/drc_4_3.rpt $route_mend_rounds
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max

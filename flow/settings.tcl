@@ -167,10 +167,13 @@ set clock_skew_limit 30
 # (r13, 4 threads) -63 ps, the release's own, gave 29.0 to 40.4 ps at FF, and
 # -60 ps gave 30.6 to 37.1 ps with 52.9 ps of gate enable slack at SS. -59
 # and -58 ps gave 25.3 to 37.1 and 27.4 to 33.9 ps, but on trees 50 ps later
-# or with 46 ps of slew.
+# or with 46 ps of slew. On release 2.1's placement with the register gates
+# (r16), -60 ps gave 29.7 to 41.8 ps and the gated table leaves 18.4 ps from
+# the decision registers, -57 ps gave 30.4 to 39.3 ps and 13.2 ps, and -55 ps
+# gave 26.5 to 41.5 ps and 21.5 ps.
 set macro_clock_advance 30
 set macro_clock_advance_tolerance 10
-set macro_clock_latency_slow -60
+set macro_clock_latency_slow -57
 set macro_gate_setup_least 20
 
 # The register gates' enables are held to the macro gates' least, since the
@@ -185,6 +188,11 @@ set register_gate_setup_least 20
 # stay within this skew of the decision registers at SS.
 set table_leaf_skew_limit 15
 set decision_registers {u_conflict_table.*_choice* u_conflict_table.*_eligible* u_conflict_table.*_select*}
+
+# Router markers left after the last detailed route are routed again under a
+# blockage this much larger than the marker, for at most this many rounds
+set route_mend_margin 0.2
+set route_mend_rounds 2
 
 # Timing repair, both corners, and the buffers in front of registers that
 # input ports still reach inside the hold margin after routing
