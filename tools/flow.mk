@@ -64,7 +64,7 @@ $(eval $(call layout_stage,cts,2_3_detail_place,3_1_cts,flow/clock_report.tcl fl
 $(eval $(call layout_stage,repair,3_1_cts,3_2_repair))
 $(eval $(call layout_stage,global_route,3_2_repair,4_1_global_route))
 $(eval $(call layout_stage,detail_route,4_1_global_route,4_2_detail_route))
-$(eval $(call layout_stage,route_repair,4_2_detail_route,4_3_route_repair))
+$(eval $(call layout_stage,route_repair,4_2_detail_route,4_3_route_repair,flow/route_mend.tcl))
 $(eval $(call layout_stage,fill,4_3_route_repair,5_1_fill))
 
 # Hand-off views of the final database: abstract, parasitics and one timing
