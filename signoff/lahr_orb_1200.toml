@@ -1,7 +1,8 @@
-# Release 2.0, the 1.2 GHz grade: clk at 833 ps in func and mbist, the mesh
-# and link budgets as 40% and 45% of the period, in release 1.1's outline,
-# ports, pins and pin order. The locked limits of the grade, the design of
-# main (release 1.1's change folded in) and the layout of main's flow.
+# The 1.2 GHz grade (release 2.0.1, and release 2.1 with its clock gates on
+# the registers): clk at 833 ps in func and mbist, the mesh and link budgets
+# as 40% and 45% of the period, in release 1.1's outline, ports, pins and pin
+# order. The locked limits of the grade, the design of main (release 1.1's
+# change folded in) and the layout of main's flow.
 include = "signoff/lahr_orb_1200.limits.toml"
 design = "design.json"
 
@@ -23,6 +24,14 @@ keep = ["ports", "pins", "pin_order", "outline"]
 [[goal]]
 figure = "bench_macro_test_mode_events"
 max = 0
+
+# Release 2.1 gates the registers that load rarely, for at most 95.0 mW on
+# the workload at TT in func with the macros' 2.85 mW each (release 2.0.1:
+# 101.89 mW)
+[[goal]]
+figure = "power_mw"
+max = 95.0
+
 [[mode]]
 name = "func"
 sdc = ["sdc/lahr_orb_func.sdc"]
