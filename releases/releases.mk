@@ -11,6 +11,8 @@ release_commit_1.0 := 15af21ab566fad648837d293f53fea199299e2ee
 release_target_1.0 := gds
 release_commit_1.1 := 60119c94e55cf7932f8b97b9fc84afb416c40cbf
 release_target_1.1 := eco
+release_commit_2.0.1 := 78e18f0d8473650e76e720a938d137d60382865d
+release_target_2.0.1 := gds
 
 # release_rule VERSION
 define release_rule
@@ -27,7 +29,7 @@ release-$(1):
 		|| { echo "release $(1): the rebuilt final DEF is not the released one"; exit 1; }
 	@echo "release $(1): final DEF matches its recorded SHA-256 $$$$(cut -c1-16 releases/release_$(1).sha256)..."
 endef
-$(foreach version,1.0 1.1,$(eval $(call release_rule,$(version))))
+$(foreach version,1.0 1.1 2.0.1,$(eval $(call release_rule,$(version))))
 
 # The start of the grade's frozen check
 RELEASE_1.1_DEF := build/release-1.1/src/build/eco/final/lahr_orb.def
