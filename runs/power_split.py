@@ -9,7 +9,6 @@ import sys
 from collections import Counter, defaultdict
 
 SPEC_MACRO_MW = 2.85
-DEF_SHA256 = "bdcd4ef13662d088adbef86939c2c643f4dedb2918d7069d566c7595a23821bd"
 RUNS = ["workload", "idle"]
 GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"]
 UNITS = ["io ingress", "cache ingress", "conflict table", "credits and arbiter", "APB registers",
@@ -25,11 +24,18 @@ BUFFERS = [("hold buffers", re.compile(r"^(hold|port_hold)\d")),
            ("repair buffers", re.compile(r"^(rebuffer|split|load_slew|max_cap|max_length|wire)\d")),
            ("port buffers", re.compile(r"^(input|output)\d"))]
 CLOCK_NAME = re.compile(r"^(clkbuf|clkload|clknet|cts)")
+CLOCK_PORTS = ("clk", "apb_clk", "tdr_tck")
+CLOCK_CELL = re.compile(r"^(BUF|INV|CKINV|HB)")
+# The layout flow finds the macro gates by this name
+MACRO_GATE = re.compile(r"\.u_\w+_clock_gate\.u_icg$")
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 FLOP = re.compile(r"^(SDFH|DFFH|DFFASRHQN|SDFL|DFFL|DHL|DLL)")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 CLOCK_CLASSES = ["core clock root and branch buffers", "core clock leaf buffers", "macro clock gates",
-                 "gated macro clock buffers", "apb_clk and tdr_tck trees"]
+                 "gated macro clock buffers", "register clock gates", "gated register clock buffers",
+                 "apb_clk and tdr_tck trees"]
+# Shown only where a release has register gates
+REGISTER_CLOCK_CLASSES = ("register clock gates", "gated register clock buffers")
 
 
 def fail(message):
@@ -43,6 +49,20 @@ def need(path):
 
 
 # Inputs
+def recorded_sha256(path, release):
+    recorded = {}
+    for line in open(need(path)):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 2 or not re.fullmatch(r"[0-9a-f]{64}", words[1]):
+            fail(f"{path}: unparsed line {line.strip()}")
+        recorded[words[0]] = words[1]
+    if release not in recorded:
+        fail(f"no final DEF checksum recorded for release {release} in {path}")
+    return recorded[release]
+
+
 def read_groups(path):
     rows = {}
     for line in open(need(path)):
@@ -133,12 +153,12 @@ def is_output(master, pin):
 
 
 # Classes of instances
-def own_class(name, master):
+def own_class(name, master, clock_cells):
     if PHYSICAL.match(master):
         return "physical"
     if master.startswith("fakeregfile_"):
         return "macros"
-    if master.startswith("ICG") or CLOCK_NAME.match(name):
+    if master.startswith("ICG") or CLOCK_NAME.match(name) or name in clock_cells:
         return "clock network"
     for unit, pattern in BUFFERS:
         if pattern.match(name):
@@ -151,25 +171,35 @@ def own_class(name, master):
     return None
 
 
-def clock_class(name, master):
+def unit_of_name(name):
+    for prefix, unit in PREFIXES:
+        if name.startswith(prefix):
+            return unit
+    return None
+
+
+def clock_class(name, master, gate_class, above):
     if master.startswith("ICG"):
-        return "macro clock gates"
+        return gate_class[name]
+    if name in above:
+        if gate_class[above[name]] == "macro clock gates":
+            return "gated macro clock buffers"
+        return "gated register clock buffers"
     if name.endswith("_apb_clk") or name.endswith("_tdr_tck"):
         return "apb_clk and tdr_tck trees"
     if re.match(r"^clkbuf_leaf_\d+_clk$", name):
         return "core clock leaf buffers"
-    if re.match(r"^clkbuf_\d+__\d+_$", name):
-        return "gated macro clock buffers"
     if re.match(r"^clkbuf_[\d_]+(f_)?clk$", name):
         return "core clock root and branch buffers"
     fail(f"clock network instance {name} ({master}) fits no class")
 
 
-def attribute(masters, connections, classes, outputs):
+def attribute(masters, connections, classes, outputs, gate_units):
     """Unit shares of the instances that synthesis left without a unit in their name.
 
-    Each takes the mean of its loads: a register or a named cell of a unit counts for that unit, a macro or
-    clock gate pin for the macro wrappers, and a buffer passes on its own loads' shares."""
+    Each takes the mean of its loads: a register or a named cell of a unit counts for that unit, a register
+    gate for its own unit, a macro or macro gate pin for the macro wrappers, and a buffer passes on its own
+    loads' shares."""
     sinks_of_net = defaultdict(list)
     output_nets = defaultdict(list)
     for name, pins in connections.items():
@@ -209,6 +239,8 @@ def attribute(masters, connections, classes, outputs):
                 kind = classes.get(sink)
                 if kind in UNITS and kind not in buffer_rows:
                     total[kind] += 1.0
+                elif sink in gate_units:
+                    total[gate_units[sink]] += 1.0
                 elif kind in ("macros", "clock network"):
                     total["macro wrappers"] += 1.0
                 elif sink in shares:
@@ -230,38 +262,102 @@ def attribute(masters, connections, classes, outputs):
     return {name: shares[name] for name in masters if classes.get(name) is None}
 
 
-def clock_domains(masters, connections):
-    """The clock port behind each flop's clock pin, and the flops and pins behind each clock gate."""
-    sinks_of_net = defaultdict(list)
-    output_of = {}
+def clock_tree(masters, connections):
+    """Clock port and nearest clock gate of every flop and macro clock pin, traced back from the pin.
+
+    A clock may pass buffers, inverters and clock gates and must start at a clock port. Returns the port of
+    each flop, the gate of each gated flop, the gate (or None) of each macro clock pin keyed by instance/pin,
+    the cells on the clock paths, and the gate above each of them."""
+    driver, clock_input = {}, {}
     for name, pins in connections.items():
+        master = masters[name]
         for pin, net in pins:
-            if is_output(masters[name], pin):
-                output_of.setdefault(name, net)
-            else:
-                sinks_of_net[net].append((name, pin))
-    domain, gated = {}, {}
-    for port in ("clk", "apb_clk", "tdr_tck"):
-        stack = [(port, None)]
-        seen = set()
-        while stack:
-            net, gate = stack.pop()
+            if is_output(master, pin):
+                driver.setdefault(net, name)
+            elif pin == ("CLK" if master.startswith("ICG") else "A"):
+                clock_input[name] = net
+    origin = {}
+
+    def trace(net, start):
+        chain, seen = [], set()
+        while net not in origin:
             if net in seen:
-                continue
+                fail(f"{start}: the clock path loops at {net}")
             seen.add(net)
-            for sink, pin in sinks_of_net[net]:
-                master = masters[sink]
-                if FLOP.match(master) and pin == "CLK":
-                    domain[sink] = port
-                    if gate:
-                        gated[sink] = gate
-                elif master.startswith("ICG") and pin == "CLK":
-                    stack.append((output_of[sink], sink))
-                elif CLOCK_NAME.match(sink) and sink in output_of:
-                    stack.append((output_of[sink], gate))
-                elif master.startswith("fakeregfile_"):
-                    gated.setdefault(f"{sink}/{pin}", gate)
-    return domain, gated
+            cell = driver.get(net)
+            if cell is None:
+                if net not in CLOCK_PORTS:
+                    fail(f"{start}: the clock starts at {net}, which is no clock port")
+                origin[net] = (net, None, None)
+                break
+            master = masters[cell]
+            if not (master.startswith("ICG") or CLOCK_CELL.match(master)) or cell not in clock_input:
+                fail(f"{start}: the clock passes {cell} ({master}), which is neither a buffer, an inverter "
+                     "nor a clock gate")
+            chain.append((net, cell))
+            net = clock_input[cell]
+        port, gate, _ = origin[net]
+        for net, cell in reversed(chain):
+            above = gate
+            if masters[cell].startswith("ICG"):
+                gate = cell
+            origin[net] = (port, gate, (cell, above))
+        return origin[chain[0][0]] if chain else origin[net]
+
+    domain, gate_of = {}, {}
+    for name, master in masters.items():
+        if FLOP.match(master):
+            nets = [net for pin, net in connections[name] if pin == "CLK"]
+            if not nets:
+                fail(f"flop {name} has no clock net")
+            port, gate, _ = trace(nets[0], name)
+            domain[name] = port
+            if gate:
+                gate_of[name] = gate
+        elif master.startswith("fakeregfile_"):
+            for pin, net in connections[name]:
+                if pin in ("rclk", "wclk"):
+                    gate_of[f"{name}/{pin}"] = trace(net, f"{name}/{pin}")[1]
+    above = {}
+    for _, _, cell in origin.values():
+        if cell and cell[1]:
+            above[cell[0]] = cell[1]
+    cells = {cell[0] for _, _, cell in origin.values() if cell}
+    return domain, gate_of, cells, above
+
+
+def gate_classes(masters, gate_of):
+    """Macro gates drive macro clock pins only and carry the wrappers' gate name; register gates drive
+    flops only and must not carry that name."""
+    flops_behind, pins_behind = Counter(), Counter()
+    for key, gate in gate_of.items():
+        if gate:
+            (pins_behind if "/" in key else flops_behind)[gate] += 1
+    classes = {}
+    for gate, master in masters.items():
+        if not master.startswith("ICG"):
+            continue
+        flops, pins = flops_behind[gate], pins_behind[gate]
+        named = bool(MACRO_GATE.search(gate))
+        if flops and pins:
+            fail(f"clock gate {gate} drives {flops} flops and {pins} macro clock pins")
+        if pins:
+            if not (named and WRAPPER.match(gate)):
+                fail(f"clock gate {gate} drives {pins} macro clock pins but is no macro wrapper's gate "
+                     "(u_<wrapper>.u_*_clock_gate.u_icg)")
+            classes[gate] = "macro clock gates"
+        elif flops:
+            if named:
+                fail(f"clock gate {gate} drives {flops} flops but carries a macro gate's name "
+                     "(*.u_*_clock_gate.u_icg), so the layout flow would take it for a macro gate")
+            classes[gate] = "register clock gates"
+        else:
+            fail(f"clock gate {gate} drives no flop and no macro clock pin")
+    macros = sum(1 for m in masters.values() if m.startswith("fakeregfile_"))
+    macro_gates = sum(1 for c in classes.values() if c == "macro clock gates")
+    if macro_gates != 2 * macros:
+        fail(f"{macro_gates} macro clock gates for {macros} macros, two a macro expected")
+    return classes
 
 
 # Formatting
@@ -291,15 +387,25 @@ parser.add_argument("--final", required=True)
 parser.add_argument("--power", required=True)
 parser.add_argument("--run", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--release", required=True, help="the release whose final database is read")
+parser.add_argument("--releases", default="runs/final_def_sha256.txt",
+                    help="the final DEF's SHA-256 of each release")
 parser.add_argument("--source", required=True, help="the run whose final database is read")
 parser.add_argument("--bench", required=True, help="the commit of the bench")
 parser.add_argument("--signoff", help="the sign-off's report.json of the same database, to compare with")
 arguments = parser.parse_args()
 
+recorded = recorded_sha256(arguments.releases, arguments.release)
 def_sha = hashlib.sha256(open(need(os.path.join(arguments.final, "lahr_orb.def")), "rb").read()).hexdigest()
-if def_sha != DEF_SHA256:
-    fail(f"final DEF sha256 {def_sha}, not the recorded {DEF_SHA256}")
+if def_sha != recorded:
+    fail(f"final DEF sha256 {def_sha}, not release {arguments.release}'s recorded {recorded}")
 masters, connections, outputs = read_netlist(os.path.join(arguments.final, "lahr_orb.v"))
+domain, gated, clock_cells, above = clock_tree(masters, connections)
+gate_class = gate_classes(masters, gated)
+gate_units = {}
+for gate, kind in gate_class.items():
+    if kind == "register clock gates":
+        gate_units[gate] = unit_of_name(gate) or fail(f"register clock gate {gate} lies in no unit")
 energy = read_json(os.path.join(arguments.power, "liberty_energy.json"))
 data = {}
 for run in RUNS:
@@ -319,14 +425,10 @@ if cycles["workload"] != cycles["idle"]:
     fail(f"the workload has {cycles['workload']} core cycles and the idle run {cycles['idle']}")
 seconds = {run: data[run]["duty"]["end_ps"] * 1e-12 for run in RUNS}
 
-classes = {name: own_class(name, master) for name, master in masters.items()}
-shares = attribute(masters, connections, classes, outputs)
+classes = {name: own_class(name, master, clock_cells) for name, master in masters.items()}
+shares = attribute(masters, connections, classes, outputs, gate_units)
 unattributed = [n for n, s in shares.items() if "unattributed" in s]
-domain, gated = clock_domains(masters, connections)
 flops = [n for n, m in masters.items() if FLOP.match(m)]
-undomained = [n for n in flops if n not in domain]
-if undomained:
-    fail(f"{len(undomained)} flops with no clock port found behind their clock pin, first {undomained[0]}")
 
 
 def unit_rows(run):
@@ -360,7 +462,7 @@ flop_unit = {n: classes[n] if classes[n] else max(shares[n], key=shares[n].get) 
 clock_parts = {}
 for name, master in masters.items():
     if classes[name] == "clock network":
-        clock_parts[name] = clock_class(name, master)
+        clock_parts[name] = clock_class(name, master, gate_class, above)
 
 out = []
 header = (f".. Generated by runs/power_split.py for run {arguments.run} from {arguments.source}'s final database "
@@ -414,6 +516,8 @@ for run in RUNS:
 rows = []
 flop_clock_total = sum(flop_clock.values())
 for cls in CLOCK_CLASSES:
+    if cls in REGISTER_CLOCK_CLASSES and not gate_units:
+        continue
     members = [n for n, c in clock_parts.items() if c == cls]
     figures = {run: [sum(data[run]["instances"][n][i] for n in members) for i in range(3)] for run in RUNS}
     rows.append([cls, f"{len(members):,}"] + [mw(figures["workload"][i]) for i in range(3)] +
@@ -425,13 +529,28 @@ out.append(table("Clock network at TT (mW). A buffer's switching power is that o
                  ["part", "cells", "workload internal", "switching", "leakage", "workload total", "idle total"], rows))
 
 # Gating
+def power_of(run, names, index=None):
+    figures = data[run]["instances"]
+    if index is None:
+        return sum(sum(figures[n]) for n in names)
+    return sum(figures[n][index] for n in names)
+
+
 gated_flops = [n for n in flops if n in gated]
 rows = [[port, f"{sum(1 for n in flops if domain[n] == port):,}",
          f"{sum(1 for n in flops if domain[n] == port and n in gated):,}"] for port in ("clk", "apb_clk", "tdr_tck")]
 rows.append(["all", f"{len(flops):,}", f"{len(gated_flops):,} ({pct(len(gated_flops), len(flops))})"])
 macro_pins_gated = sum(1 for k, g in gated.items() if "/" in k and g)
-out.append(table(f"Flops behind a clock gate, by clock. The 40 gates drive {macro_pins_gated} macro clock pins "
-                 "and nothing else", ["clock", "flops", "behind a gate"], rows))
+macro_gates = [n for n in masters if gate_class.get(n) == "macro clock gates"]
+register_gates = [n for n in masters if gate_class.get(n) == "register clock gates"]
+if register_gates:
+    drive = f"{len(register_gates):,} register gate" + ("s drive" if len(register_gates) > 1 else " drives")
+    title = (f"Flops behind a clock gate, by clock. The {len(macro_gates)} macro gates drive {macro_pins_gated} "
+             f"macro clock pins and nothing else, and the {drive} {len(gated_flops):,} flops")
+else:
+    title = (f"Flops behind a clock gate, by clock. The {len(macro_gates)} gates drive {macro_pins_gated} macro "
+             "clock pins and nothing else")
+out.append(table(title, ["clock", "flops", "behind a gate"], rows))
 
 # Ungated flops by unit, with the share of cycles their register changes
 banks = data["workload"]["duty"]["banks"]
@@ -443,8 +562,11 @@ for name in flops:
 missing_banks = sorted({b for b in bank_of.values() if b not in banks})
 if missing_banks:
     fail(f"{len(missing_banks)} registers of the netlist have no duty figure, first {missing_banks[0]}")
-gate_power = sum(data["workload"]["instances"][n][0] for n, m in masters.items() if m.startswith("ICG")) / 40
-gate_idle = sum(data["idle"]["instances"][n][0] for n, m in masters.items() if m.startswith("ICG")) / 40
+# The cost of one more gate is the mean of the register gates, or of the
+# macro gates in a release that has none
+gate_model = register_gates or macro_gates
+gate_power = sum(data["workload"]["instances"][n][0] for n in gate_model) / len(gate_model)
+gate_idle = sum(data["idle"]["instances"][n][0] for n in gate_model) / len(gate_model)
 estimate = {}
 register_gain = []
 rows = []
@@ -468,8 +590,9 @@ for unit in UNITS[:9]:
     toggles = sum(banks[bank_of[n]]["toggles"] / banks[bank_of[n]]["bits"] for n in members) / max(len(members), 1)
     rows.append([unit, f"{len(members):,}", f"{len(enabled):,}", mw(clock_power),
                  f"{toggles / cycles['workload']:.3f}", mw(gains["workload"]), mw(gains["idle"])])
-rows.append(["all", f"{sum(1 for n in flops if n not in gated):,}",
-             f"{sum(1 for n in flops if re.search(r'[$]_S?DFFE_', n)):,}", mw(flop_clock_total), "",
+ungated = [n for n in flops if n not in gated]
+rows.append(["all", f"{len(ungated):,}", f"{sum(1 for n in ungated if re.search(r'[$]_S?DFFE_', n)):,}",
+             mw(sum(flop_clock[n] for n in ungated)), "",
              mw(sum(g['workload'] for g in estimate.values())), mw(sum(g['idle'] for g in estimate.values()))])
 out.append(table("Flops that no clock gate reaches, by unit (mW). Flops with an enable in the RTL are those "
                  "synthesis built with a hold multiplexer. The gain is an estimate: for each such register, "
@@ -494,6 +617,52 @@ for register, (saved, bits, count, unit, duty) in sorted(by_register.items(), ke
 out.append(table("The twelve registers whose clock gates gain most on the workload (estimate, mW). A gate "
                  "serves one register, or one entry of an array of registers",
                  ["register", "unit", "flops", "gates", "most changing cycles of a gate", "gain"], rows))
+
+# Register gates, by unit and by register. A gated flop's clock pin is still
+# only while its gate is closed, so its idle internal power is no estimate of
+# its clock pin on the workload, and both runs are given.
+if register_gates:
+    gate_cells = defaultdict(list)
+    for name, kind in clock_parts.items():
+        if kind == "register clock gates":
+            gate_cells[name].append(name)
+        elif kind == "gated register clock buffers":
+            gate_cells[above[name]].append(name)
+    rows = []
+    for unit in UNITS[:9]:
+        unit_gates = [g for g in register_gates if gate_units[g] == unit]
+        if not unit_gates:
+            continue
+        members = [n for n in gated_flops if gate_units[gated[n]] == unit]
+        cells = [c for g in unit_gates for c in gate_cells[g]]
+        rows.append([unit, f"{len(unit_gates):,}", f"{len(members):,}", f"{len(cells) - len(unit_gates):,}",
+                     mw(power_of("workload", cells)), mw(power_of("idle", cells)),
+                     mw(power_of("workload", members, 0)), mw(power_of("idle", members, 0))])
+    cells = [c for g in register_gates for c in gate_cells[g]]
+    rows.append(["all", f"{len(register_gates):,}", f"{len(gated_flops):,}", f"{len(cells) - len(register_gates):,}",
+                 mw(power_of("workload", cells)), mw(power_of("idle", cells)),
+                 mw(power_of("workload", gated_flops, 0)), mw(power_of("idle", gated_flops, 0))])
+    out.append(table("Register clock gates by unit (mW). The gates and the buffers behind them are part of the "
+                     "clock network; the flops' internal power is part of the units",
+                     ["unit", "gates", "flops behind them", "buffers behind them", "gates and buffers, workload",
+                      "idle", "flops' internal, workload", "idle"], rows))
+
+    by_gated = defaultdict(lambda: [set(), [], "", 0.0])
+    for name in gated_flops:
+        entry = by_gated[re.sub(r"\[\d+\]$", "[*]", bank_of[name])]
+        entry[0].add(gated[name])
+        entry[1].append(name)
+        entry[2] = gate_units[gated[name]]
+        entry[3] = max(entry[3], banks[bank_of[name]]["change_cycles"] / cycles["workload"])
+    rows = []
+    for register, (gates, members, unit, duty) in sorted(by_gated.items(), key=lambda kv: (-len(kv[1][1]), kv[0])):
+        rows.append([register, unit, f"{len(members):,}", f"{len(gates):,}", pct(duty * cycles["workload"],
+                     cycles["workload"]), mw(power_of("workload", members, 0)),
+                     mw(power_of("idle", members, 0))])
+    out.append(table("Registers behind register clock gates, found by tracing each flop's clock pin back to its "
+                     "gate (mW). A gate serves one register, or one entry of an array of registers",
+                     ["register", "unit", "flops", "gates", "most changing cycles of a gate",
+                      "flops' internal, workload", "idle"], rows))
 
 # Macros
 rows = []
@@ -564,15 +733,6 @@ out.append(table("Macro power rebuilt from the pin counts of the dump and the Li
 # Reductions
 work = data["workload"]
 idle = data["idle"]
-
-
-def power_of(run, names, index=None):
-    figures = data[run]["instances"]
-    if index is None:
-        return sum(sum(figures[n]) for n in names)
-    return sum(figures[n][index] for n in names)
-
-
 payload_flops = [n for n in flops if n.startswith("u_io_ingress.port_data[")]
 header_flops = [n for n in flops if n.startswith("u_io_ingress.port_header[")]
 held_ratio = {}
@@ -675,14 +835,19 @@ if arguments.signoff:
                      ["figure", "sign-off", "this run", "difference"], rows))
 
 # Notes for the record
+hold_multiplexers = sum(1 for n in ungated if re.search(r"\$_S?DFFE_", n))
 notes = {
-    "def_sha256": def_sha, "cycles": cycles["workload"], "seconds": seconds,
+    "release": arguments.release, "def_sha256": def_sha, "cycles": cycles["workload"], "seconds": seconds,
+    "workload_mw": data["workload"]["groups"]["Total"][3], "idle_mw": data["idle"]["groups"]["Total"][3],
     "unattributed_cells": len(unattributed), "flops": len(flops), "gated_flops": len(gated_flops),
-    "flops_with_enable": sum(1 for n in flops if re.search(r"\$_S?DFFE_", n)),
+    "macro_gates": len(macro_gates), "register_gates": len(register_gates),
+    "register_gate_units": dict(Counter(gate_units.values())),
+    "clock_classes": dict(Counter(clock_parts.values())),
+    "flops_with_enable": hold_multiplexers + len(gated_flops), "flops_with_hold_multiplexer": hold_multiplexers,
     "held_ratio": held_ratio, "payload_data_mw": payload_data, "payload_path_cells": len(payload_path),
     "payload_path_mw": payload_path_mw, "bus_saving_mw": bus_saving, "payload_gain_mw": payload_gain,
     "ports_kept": len(ports_kept), "core_flops": len(core_flops), "gate_workload_mw": gate_power,
-    "gate_idle_mw": gate_idle,
+    "gate_idle_mw": gate_idle, "gate_model": "register gates" if register_gates else "macro gates",
 }
 with open(arguments.out, "w") as handle:
     handle.write("\n".join(out))
@@ -690,4 +855,5 @@ with open(os.path.join(arguments.power, "notes.json"), "w") as handle:
     json.dump(notes, handle, indent=1)
 print(f"{arguments.out}: {len(out) - 1} tables; workload {data['workload']['groups']['Total'][3]:.3f} mW "
       f"and idle {data['idle']['groups']['Total'][3]:.3f} mW without the adder; "
-      f"{len(unattributed)} cells with no load found")
+      f"{len(unattributed)} cells with no load found; {len(macro_gates)} macro gates, {len(register_gates)} "
+      f"register gates, {len(gated_flops)} flops behind them")
