@@ -15,6 +15,9 @@ POWER_BENCH ?= $(POWER_OUT)/bench
 POWER_DEPS ?= view-abstract
 POWER_RUN ?= r14
 POWER_SOURCE ?= r12
+# The release whose final DEF checksum (runs/final_def_sha256.txt) the split
+# requires; release 2.0.1 has release 2.0's layout
+POWER_RELEASE ?= 2.0.1
 POWER_THREADS ?= 4
 POWER_SIM_LIMIT ?= 900
 POWER_TABLES ?= runs/r14_power_tables.rst
@@ -87,7 +90,7 @@ power-tables:
 		--registers $(POWER_REGISTERS) --out $(POWER_OUT)/idle/duty.json & idle=$$!; \
 	wait $$workload && wait $$idle
 	python3 runs/power_split.py --final $(POWER_FINAL) --power $(POWER_OUT) --run $(POWER_RUN) \
-		--source $(POWER_SOURCE) --bench $$(cat $(POWER_BENCH)/.exported) \
+		--release $(POWER_RELEASE) --source $(POWER_SOURCE) --bench $$(cat $(POWER_BENCH)/.exported) \
 		--signoff $(POWER_SIGNOFF) --out $(POWER_TABLES)
 	@rm -rf $(POWER_OUT)/case && mkdir -p $(POWER_OUT)/case/workload $(POWER_OUT)/case/idle; \
 	ln -s $(POWER_OUT)/liberty_energy.json $(POWER_OUT)/case/; \
@@ -95,7 +98,8 @@ power-tables:
 		ln -s $(POWER_OUT)/$$run/$$file $(POWER_OUT)/case/$$run/; done; done; \
 	rm $(POWER_OUT)/case/workload/instances.json; \
 	head -c 4000000 $(POWER_OUT)/workload/instances.json > $(POWER_OUT)/case/workload/instances.json; \
-	if python3 runs/power_split.py --final $(POWER_FINAL) --power $(POWER_OUT)/case --run case --source case --bench case \
+	if python3 runs/power_split.py --final $(POWER_FINAL) --power $(POWER_OUT)/case --run case --release $(POWER_RELEASE) \
+		--source case --bench case \
 		--out $(POWER_OUT)/case/tables.rst > $(POWER_OUT)/case/tables.log 2>&1; then \
 		echo "power tables passed a truncated instance report"; exit 1; \
 	else grep -m1 '^FAIL' $(POWER_OUT)/case/tables.log | sed 's/$$/ (truncated report, as expected)/'; fi
