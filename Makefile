@@ -122,6 +122,22 @@ signoff-timing: gds
 signoff-power: gds
 	signoff run $(SIGNOFF_CONFIG) --only power --out build/signoff/lahr_orb_1200_power -j $(THREADS)
 
+# Idle power of the release's power split, macro adder out, against release
+# 2.1's target. It reads the committed tables, so it fails on release 2.0.1.
+.PHONY: check-idle-power power-cases
+POWER_IDLE_LIMIT ?= 13.0
+check-idle-power:
+	python3 runs/idle_power.py --tables $(POWER_TABLES) --release $(POWER_RELEASE) --limit $(POWER_IDLE_LIMIT)
+
+# Bad cases of the power split and the idle check, built from release 2.0.1's
+# final database and power reports (make power on it first), whatever
+# release the split now serves
+POWER_CASE_FINAL ?= $(POWER_FINAL)
+POWER_CASE_REPORTS ?= $(POWER_OUT)
+power-cases:
+	python3 tests/cases/power_split_cases.py --final $(POWER_CASE_FINAL) --power $(POWER_CASE_REPORTS) \
+		--tables runs/r14_power_tables.rst --idle-limit $(POWER_IDLE_LIMIT) --out $(POWER_OUT)/cases
+
 # Constraints and taps of the placed database in every mode
 early: stage-$(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(PLACED).def --out build/flow/early -j $(THREADS)
