@@ -201,6 +201,17 @@ After the layout
      - utilization, keep-outs, pin sides, macro orientation, chains, SLVT
        share and routing layers of the placed design against the
        specification
+   * - power split and idle power
+     - the workload and idle power of the final netlist by unit, clock class
+       and macro. The split reads only the final DEF recorded for its
+       release, traces every flop's and macro's clock pin back to its clock
+       port, and classes each clock gate by what it drives. The idle check
+       compares the idle figure, macro adder out, with the release's limit.
+       Bad cases: a cut-short power report, a DEF with one cell moved, a
+       release with no DEF recorded, a register gate named as a macro gate,
+       a flop clocked through an AND gate and release 2.0.1 against
+       13.0 mW idle, each refused, and a register gate whose flops have lost
+       the enable from their names, which must be found
 
 Coverage and mutants
 --------------------

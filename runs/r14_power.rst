@@ -333,3 +333,77 @@ was run. The idle harness covers one idle state (TAP in Run-Test/Idle, no
 APB access, full credits), and the first cycles of both runs, with the
 resets held, are counted in both. No gate, buffer or threshold change was
 tried in a layout, and no timing was run.
+
+Scripts for later releases
+--------------------------
+
+Release 2.1 puts clock gates on registers (the architecture, Release 2.1:
+clock gating of the registers), so the split's scripts were made to serve
+any release before its first run. The final DEF's SHA-256 is now recorded
+per release in ``runs/final_def_sha256.txt``, and ``make power`` names the
+release in ``POWER_RELEASE`` (by default 2.0.1, which is release 2.0's
+layout with the DEF above). Every flop's and macro's clock pin is traced
+back through buffers, inverters and clock gates to its clock port, so a
+gated flop is found by its clock and not by its synthesis name, which loses
+the enable when the hold multiplexer goes. A gate is classed by what it
+drives. A macro gate drives macro clock pins alone and carries the wrappers'
+gate name, two a macro, and a register gate drives flops alone and must not
+carry that name, because the layout flow finds the macro gates by it.
+Register gates and the buffers behind them get rows of their own in the
+clock network table and two tables of their own, by unit and by register,
+and one gate's cost in the gain estimate becomes the mean of the register
+gates. The gated flops leave the table of ungated flops and its gains. A
+release without register gates shows none of these rows and tables.
+
+``make power`` was run again at ce9bc20 on r13's final database
+(``POWER_FINAL`` pointed at it, 4 threads). It took 11 min 17 s on the
+shared machine under a load of 11 to 14 (workload run 85 s and its report
+95 s, idle run 67 s and its report 66 s). The tables it wrote equal the
+committed ``r14_power_tables.rst`` byte for byte (sha256
+``24394686b4ba86c5...``), because release 2.0.1 has no register gate and
+shows none of the new rows. The cut-short report was refused as before.
+
+``make check-idle-power`` reads the idle figure, macro adder out, from a
+release's tables and fails above ``POWER_IDLE_LIMIT``, release 2.1's
+13.0 mW. It refuses tables written from another DEF than the release's. It
+is not yet part of ``make signoff``. Release 2.0.1 fails it.
+
+``make power-cases`` builds each bad case from copies of release 2.0.1's
+final database and reports (about 20 s) and fails unless every case ends as
+the table gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - printed
+   * - the final DEF with one cell moved by a site
+     - ``FAIL final DEF sha256 cef4e42f8f075734cee8ca66d15091c01d3df546112edd8867cd9da27f3be70f,
+       not release 2.0.1's recorded bdcd4ef13662d088adbef86939c2c643f4dedb2918d7069d566c7595a23821bd``
+   * - release 2.1, which has no DEF recorded yet
+     - ``FAIL no final DEF checksum recorded for release 2.1 in runs/final_def_sha256.txt``
+   * - an ICG named ``u_conflict_table.u_line_clock_gate.u_icg`` in front
+       of the 46 flops of ``write_line[5]``
+     - ``FAIL clock gate u_conflict_table.u_line_clock_gate.u_icg drives 46 flops but carries a
+       macro gate's name (*.u_*_clock_gate.u_icg), so the layout flow would take it for a macro
+       gate``
+   * - the flop ``write_line[5][0]`` clocked through an AND gate
+     - ``FAIL u_conflict_table.write_line[5][0]$_DFFE_PP_: the clock passes
+       u_conflict_table.case_clock_and (AND2x2_ASAP7_75t_R), which is neither a buffer, an
+       inverter nor a clock gate``
+   * - release 2.0.1's tables against the idle limit
+     - ``FAIL release 2.0.1 idles at 20.426 mW without the macro adder
+       (runs/r14_power_tables.rst), above the limit of 13 mW``
+   * - the same ICG named ``g_write_entry[5].u_line_gate.u_icg``, its 46
+       flops renamed from ``$_DFFE_PP_`` to ``$_DFF_P_``
+     - no refusal: 40 macro gates and 1 register gate of the conflict
+       table, the 46 flops found behind it by their clock pins, and
+       7,611 hold multiplexers + 46 gated = 7,657 flops with an RTL enable.
+       The tables list ``u_conflict_table.write_line[*]`` behind 1 gate.
+
+The cases check the classes and the trace on one edited netlist only. No
+release with register gates has been run yet, so the new tables have not
+been read on a real gated tree. Note that at idle a gated flop's internal
+power shows its gate closed, so for gated flops it is no estimate of the
+clock pin on the workload, and their tables give both runs instead.

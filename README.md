@@ -135,6 +135,7 @@ when it is missing.
 | `make bench` | every bench run in the four-state simulator and in Verilator |
 | `make lock` | the sign-off's lock check alone; it fails while main's bench differs from the grade's locked copy |
 | `make power` | the power split of the final database on release 2.0's workload and with the block idle, by unit, clock class and macro, with the reductions it points to (`runs/r14_power_tables.rst`, outside CI, about 8 minutes on 4 threads); `make signoff-power` runs the sign-off's power check alone |
+| `make check-idle-power`, `make power-cases` | the idle figure of a release's power tables, macro adder out, against `POWER_IDLE_LIMIT` (release 2.1's 13.0 mW, which release 2.0.1 fails); the power split's bad cases on copies of release 2.0.1's final database, after `make power` on it |
 | `make period-sweep RUN=...`, `make grade-runs RUN=...` | every bench run at core periods from 0.75 to 1.05 ns, or at 833 and 941 ps, on release 2.0's bench and on main's, in both simulators, with the tables `runs/period_sweep.rst` and `runs/grade_runs.rst` (outside CI, about 17 minutes with the two Verilator builds) |
 | `make model` | the Murphi ordering models and their planted faults (outside CI) |
 | `make synth`, `make floorplan`, `make place` | synthesis and the layout stages at 833 ps, each redone when its inputs change |
