@@ -161,3 +161,13 @@ Stages that a run did not reach are marked n/r.
      - n/r
      - 52,701 (r12's)
      - 7,461 (r12's)
+   * - `r15 <r15_release_2_0_1.rst>`_
+     - 78e18f0
+     - release 2.0.1, the grade under the corrected bench: make signoff SIGNOFF PASS, release run SIGNOFF PASS; final DEF, GDS and views equal to r12's
+     - +65.2 / +65.2 (sign-off, extracted)
+     - 0
+     - +11.0 at FF
+     - none
+     - 0
+     - 52,701
+     - 7,461
