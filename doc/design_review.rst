@@ -372,7 +372,8 @@ One fault of the bench came out of the grade's runs rather than the review.
        ``rst_n`` fell and for at most 8 reads. The wait stands at the seven
        places where such an access was timed in core cycles. The interface
        and the integration notes give the bound in ``apb_clk`` edges.
-     - the period sweep of r13 (release 2.0's bench fails the credits run at
-       0.75 to 0.83 ns, main's passes all 384 runs), the twelve runs at 833
-       and 941 ps, and the sign-off's bench, gatesim, coverage and mutants
-       checks of r13
+     - r15, the sign-off of release 2.0.1 under the corrected bench, now
+       the locked one (SIGNOFF PASS in ``make signoff`` and the release run,
+       bench 17 of 17, gatesim 24 of 24); before it, the period sweep of r13
+       (release 2.0's bench fails the credits run at 0.75 to 0.83 ns, main's
+       passes all 384 runs) and the twelve runs at 833 and 941 ps

@@ -1,8 +1,11 @@
 Lahr-ORB integration notes
 ==========================
 
-These notes are those of release 2.0, the 1.2 GHz grade. Where releases 1.0
-and 1.1 (1.0625 GHz) differ, the section Grades below says how.
+These notes are those of release 2.0.1, the 1.2 GHz grade, which is the
+release to integrate. It is release 2.0's layout, signed off under the
+corrected bench (run r15), so its timing views, abstract and GDS are byte for
+byte release 2.0's. Where releases 1.0 and 1.1 (1.0625 GHz) differ, the
+section Grades below says how.
 
 Lahr-ORB sits in a 4:1 strip between the mesh stop on its north edge and the
 link layer on its south edge, one instance per x16 CXL port. It is a flat
@@ -346,7 +349,7 @@ share so that the sum stays within the chip's limit.
 Grades
 ------
 
-Release 2.0 takes release 1.1's place on the chip: the same outline
+Release 2.0.1 takes release 1.1's place on the chip: the same outline
 (288.36 x 73.71 um), the same 1,951 pins with the same shapes, layers and
 order, and the same M9 supply straps. The sign-off's frozen check compares
 ports, pins, pin order and outline with release 1.1's rebuilt final DEF, and
@@ -359,7 +362,7 @@ release 1.1 swaps the abstract and the timing views and nothing else.
 
    * - item
      - releases 1.0 and 1.1
-     - release 2.0
+     - releases 2.0 and 2.0.1
    * - ``clk``
      - 1.0625 GHz (941 ps)
      - 1.2 GHz (833 ps)
@@ -389,9 +392,12 @@ release 1.1 swaps the abstract and the timing views and nothing else.
      - the same
      - the same
 
-The grade is built from main; releases 1.0 and 1.1 are rebuilt from their own
-commits (``make release-1.0``, ``make release-1.1``), each checked against
-the SHA-256 of its final DEF recorded in ``releases/``.
+Release 2.0 (commit bdc768d) is not signed off, because its locked bench
+raced the asynchronous ``apb_clk`` after a core reset; release 2.0.1 has the
+same layout and views and is signed off. Releases 1.0, 1.1 and 2.0.1 are
+rebuilt from their own commits (``make release-1.0``, ``make release-1.1``,
+``make release-2.0.1``), each checked against the SHA-256 of its final DEF
+recorded in ``releases/``.
 
 Hand-off views
 --------------
@@ -481,7 +487,7 @@ or its figures differ from the block's.
 * Read the reset ports' arcs as presence only. Their one-period bound
   without clock latency becomes a setup arc against ``clk`` in the model.
 
-In run r12 the models' clock tree paths of ``clk`` (``min_clock_tree_path``
+In run r12, and byte for byte in run r15, the models' clock tree paths of ``clk`` (``min_clock_tree_path``
 and ``max_clock_tree_path``, rising edge at the smallest input slew of
 their tables) run from 161.2 to 237.8 ps at SS and from 95.9 to 143.2 ps at
 FF. The port budgets count from the mean arrival at the port registers,

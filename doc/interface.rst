@@ -25,7 +25,7 @@ Every mesh and link port is registered at the boundary. Inputs are driven by
    * - ``clk``
      - in
      - 1
-     - core clock, 833 ps in release 2.0 (941 ps in releases 1.0 and 1.1)
+     - core clock, 833 ps in releases 2.0 and 2.0.1 (941 ps in releases 1.0 and 1.1)
    * - ``rst_n``
      - in
      - 1

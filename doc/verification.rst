@@ -292,11 +292,11 @@ starts and from all ones, with coverage of 100% of 711 lines and 307
 branches, and 29 of 30 mutants over all modules and 18 of 20 in the control
 logic (one more proved equivalent). The three survivors are the element bit,
 the cache request port register and the io payload write at a memory test
-start of the table above. The sign-off's lock check fails on
-``tb/orb_run_sequences.sv``, the one file that differs from the grade's
-locked bench, and the sign-off allows no pending row for the lock. CI's
-function step therefore leaves the lock out and ``make lock`` runs it on its
-own, until the locked copy is replaced by main's.
+start of the table above. The grade's locked bench is now main's, so the
+lock check passes, and CI's function step runs it with the others. Release
+2.0.1 was signed off on this bench in run r15: bench 17 of 17, gatesim 24
+of 24, coverage and mutants as above, in ``make signoff`` and in the release
+run.
 
 What is not covered
 -------------------
