@@ -110,23 +110,30 @@ register-gates: stage-synth
 		echo "register gate check passed a netlist with a register gate named like a macro gate"; exit 1; \
 	else grep "^FAIL" $(LOGS)/register_gates_case.txt | sed 's/$$/ (bad case, as expected)/'; fi
 
-# Whole sign-off of release 2.0, the 1.2 GHz grade: release 1.1 rebuilt from
-# its own commit (the start of the frozen check), the grade's layout to GDS,
-# and the sign-off of the grade's configuration, about an hour and 10 GB, so
-# only one runs at a time. Then the project's own checks of what the sign-off
-# does not judge, the scan pattern of the final netlist with its capture and
-# macro watch (the macros must stay idle), and the hand-off views with their
-# read-back checks. SIGNOFF_ARGS=--record writes the figures to
+# Whole sign-off of the 1.2 GHz grade: release 1.1 rebuilt from its own
+# commit (the start of the frozen check), the grade's layout to GDS, and the
+# sign-off of the grade's configuration, about an hour and 10 GB, so only one
+# runs at a time. Then the project's own checks of what the sign-off does not
+# judge, the scan pattern of the final netlist with its capture and macro
+# watch (the macros must stay idle), the hand-off views with their read-back
+# checks, and the power split of the final database on the bench's workload
+# and idle, whose idle figure without the macro adder must stay within
+# POWER_IDLE_LIMIT. SIGNOFF_ARGS=--record writes the figures to
 # runs/signoff.csv, and RUN names the run in the generated tables.
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIG := signoff/lahr_orb_1200.toml
 SIGNOFF_OUT := build/signoff/lahr_orb_1200
+SIGNOFF_RELEASE ?= 2.1
+SIGNOFF_POWER_TABLES ?= build/power/tables.rst
 signoff: release-1.1 gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) check-macro-slack check-utilization check-floorplan check-reset check-reset-x RUN="$(RUN)" \
 		RESET_NETLIST=$(FINAL)/lahr_orb.v RESET_TARGET=$(FINAL_STAGE)
 	$(MAKE) check-scan SCAN_NETLIST=$(FINAL)/lahr_orb.v SCAN_TARGET=view-abstract
 	$(MAKE) views RUN="$(RUN)"
+	$(MAKE) power POWER_RELEASE=$(SIGNOFF_RELEASE) POWER_RUN="$(RUN)" POWER_SOURCE="$(RUN)" POWER_BENCH_COMMIT=HEAD \
+		POWER_SIGNOFF=$(SIGNOFF_OUT)/report.json POWER_TABLES=$(SIGNOFF_POWER_TABLES)
+	$(MAKE) check-idle-power POWER_RELEASE=$(SIGNOFF_RELEASE) POWER_TABLES=$(SIGNOFF_POWER_TABLES)
 
 # Setup, hold and the electrical limits alone, between layouts
 signoff-timing: gds
