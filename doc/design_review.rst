@@ -377,3 +377,68 @@ One fault of the bench came out of the grade's runs rather than the review.
        bench 17 of 17, gatesim 24 of 24); before it, the period sweep of r13
        (release 2.0's bench fails the credits run at 0.75 to 0.83 ns, main's
        passes all 384 runs) and the twelve runs at 833 and 941 ps
+
+Release 2.1: clock gating of the registers
+------------------------------------------
+
+The review of the plan for release 2.1 found four faults before the first
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - The first targets (96.0 mW on the workload, 13.5 mW idle) did not
+       follow from the per-register gains: with the mesh port registers
+       ungated and an 8-bit rule that left out the 5- and 6-bit wait and go
+       indexes and wait lines, 5.92 mW was left against 5.89 mW needed, and
+       idle would end near 14.4 mW.
+     - serious
+     - Fields of one entry on one enable share a gate (a request line and
+       its go index take one gate of 51 flops), a gate serves at least 4
+       flops, and the targets were derived again from the listed gates plus
+       the leaf nets behind them: at most 95.0 mW on the workload and
+       13.0 mW idle. The first is a goal of the sign-off, the second the
+       idle check that ``make signoff`` runs.
+     - r18, the release run: the sign-off's power and the power split of
+       the release with its per-register tables
+   * - P2
+     - Gate enables read at placement with ideal clocks look better than
+       they are after the tree, by the gate's subtree (about 100 ps for one
+       gate of 512 flops), so a gate kept on the placed figure could fail
+       after the tree, and taking it out is an RTL change and a new layout.
+     - serious
+     - At placement each register gate's clock pin gets a latency of minus
+       its estimated subtree, the clock-tree stage stops on any register
+       gate enable under 20 ps at SS, and the mesh port registers stay
+       ungated.
+     - r16 (placed enable slack +130.8 ps) and r17 (+97.1 ps at the tree),
+       with ``make check-clock-tree`` and its bad settings
+   * - P3
+     - The macro clock advance was measured against every register within
+       10 um of a macro, and gated table lines beside the macros would move
+       that reference and stop the stage.
+     - minor
+     - The advance is measured against the registers that launch into and
+       capture from each macro, and the macro clock latency was derived
+       again on the gated tree: -57 ps at SS, for 30.4 to 39.3 ps at FF.
+     - r17's clock-tree stage; the per-macro slack table and hold at FF of
+       r18
+   * - P4
+     - The power split's scripts accepted only release 2.0's DEF checksum,
+       filed every clock gate as a macro gate and found enabled flops by
+       synthesis names, which gated flops lose.
+     - minor
+     - The DEF checksum is an input recorded per release, register gates
+       and their buffers are classes of their own, gated flops are found by
+       tracing the clock, and each change has a bad case (``make
+       power-cases``). r14's tables come out byte for byte on release
+       2.0.1's database.
+     - the bad cases and r14's tables written again (r14's record, Scripts
+       for later releases); the power split of r18
