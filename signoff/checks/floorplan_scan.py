@@ -17,6 +17,7 @@ CHAINS = 20
 CHAIN_LIMIT = 600
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 TOP_SIGNAL_LAYER = "M7"
+SITE_WIDTH = 0.054
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF)")
 WEST_PORTS = ("apb_", "tdr_", "scan_", "test_mode")
@@ -141,7 +142,11 @@ def core_box(design):
             max(row[2] for row in design.rows), max(row[1] for row in design.rows) + 0.27)
 
 
-def check_outline(floorplan, sizes):
+# The outline was sized at RTL freeze for the planned utilization and is kept
+# since. A later netlist with fewer cells fills the frozen outline less,
+# which is allowed only while the core is exactly the frozen one; a fuller
+# one is never allowed.
+def check_outline(floorplan, sizes, settings):
     left, bottom, right, top = core_box(floorplan)
     width, height = right - left, top - bottom
     aspect = width / height
@@ -149,8 +154,18 @@ def check_outline(floorplan, sizes):
         fail(f"outline: core {width:.2f} x {height:.2f} um is {aspect:.3f}:1")
     area = sum(sizes[master][0] * sizes[master][1] for master, _ in floorplan.components.values())
     utilization = area / (width * height)
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+    rows = len({row[1] for row in floorplan.rows})
+    frozen = (rows == int(settings["frozen_rows"])
+              and abs(width - int(settings["frozen_sites"]) * SITE_WIDTH) < 1e-6)
+    if utilization > UTILIZATION + UTILIZATION_TOLERANCE:
         fail(f"utilization: {utilization:.3f} at the floorplan, planned {UTILIZATION} +- {UTILIZATION_TOLERANCE}")
+    elif utilization < UTILIZATION - UTILIZATION_TOLERANCE:
+        if not frozen:
+            fail(f"utilization: {utilization:.3f} at the floorplan, planned {UTILIZATION} +- {UTILIZATION_TOLERANCE}, "
+                 f"in a core of {rows} rows and {width:.2f} um that is not the frozen outline")
+        else:
+            print(f"utilization: {utilization:.3f} at the floorplan, under the planned {UTILIZATION}, "
+                  f"in the outline frozen at RTL freeze ({rows} rows of {settings['frozen_sites']} sites)")
     print(f"outline: core {width:.3f} x {height:.3f} um ({aspect:.3f}:1), die {floorplan.die[2]:.3f} x "
           f"{floorplan.die[3]:.3f} um, utilization {utilization:.3f} at the floorplan")
 
@@ -368,7 +383,7 @@ def main():
         fail(f"no LEF found under {platform}")
         return 1
     check_settings(settings)
-    check_outline(Def(os.path.join(arguments.build, arguments.floorplan + ".def")), sizes)
+    check_outline(Def(os.path.join(arguments.build, arguments.floorplan + ".def")), sizes, settings)
     placed = Def(os.path.join(arguments.build, arguments.placed + ".def"))
     boxes = check_macros(placed, sizes, settings, arguments.legal)
     check_pins(placed, boxes, settings)
