@@ -95,6 +95,11 @@ check-utilization: $(FINAL_STAGE)
 		--synth $(BUILD)/synth/lahr_orb.v > $(LOGS)/utilization_case.txt 2>&1; then \
 		echo "utilization check passed a database over its limits"; exit 1; \
 	else grep -c "^FAIL" $(LOGS)/utilization_case.txt | sed 's/$$/ faults found in the bad database, as expected/'; fi
+	@if python3 signoff/checks/utilization_vt.py --def tests/cases/utilization_vt_bad.def \
+		--synth tests/cases/utilization_small.v > $(LOGS)/utilization_small_case.txt 2>&1 \
+		|| ! grep -q "not the frozen outline" $(LOGS)/utilization_small_case.txt; then \
+		echo "utilization check passed an outline under its plan that is not the frozen one"; exit 1; \
+	else grep "not the frozen outline" $(LOGS)/utilization_small_case.txt | sed 's/$$/ (bad case, as expected)/'; fi
 
 # Register clock gates of the synthesized netlist against the RTL, written to
 # their table page. The check must also refuse a netlist in which one register

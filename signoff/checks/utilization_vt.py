@@ -10,6 +10,7 @@ import sys
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
 SLVT_SHARE = 0.25
+SITE_WIDTH = 0.054
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 parser = argparse.ArgumentParser()
@@ -81,8 +82,23 @@ print(f"starting utilization {start:.3f} from the synthesized netlist ({synth_ar
 print(f"final utilization {utilization:.3f}: cells {cell_area:.1f}, taps {tap_area:.1f}, macros {macro_area:.1f} um2")
 print(f"cells {len(cells)}, SLVT {slvt} ({100 * share:.1f}%)")
 
-if abs(start - UTILIZATION) > UTILIZATION_TOLERANCE:
+# The outline was frozen at RTL freeze. A later netlist with fewer cells
+# starts under the plan, which is allowed only in exactly that outline.
+settings = open("flow/settings.tcl").read()
+frozen_rows = int(re.search(r"^set frozen_rows (\d+)", settings, re.M).group(1))
+frozen_sites = int(re.search(r"^set frozen_sites (\d+)", settings, re.M).group(1))
+row_count = len({row[1] for row in rows})
+site_count = round((right - left) / SITE_WIDTH)
+frozen = row_count == frozen_rows and site_count == frozen_sites
+if start > UTILIZATION + UTILIZATION_TOLERANCE:
     fail(f"outline: starting utilization {start:.3f}, planned {UTILIZATION}")
+elif start < UTILIZATION - UTILIZATION_TOLERANCE:
+    if frozen:
+        print(f"starting utilization under the planned {UTILIZATION}, in the outline frozen at RTL freeze "
+              f"({frozen_rows} rows of {frozen_sites} sites)")
+    else:
+        fail(f"outline: starting utilization {start:.3f}, planned {UTILIZATION}, in {row_count} rows of "
+             f"{site_count} sites, not the frozen outline")
 if share > SLVT_SHARE:
     fail(f"SLVT: {100 * share:.1f}% of cells, at most {100 * SLVT_SHARE:.0f}%")
 if not cells:
