@@ -13,6 +13,8 @@ release_commit_1.1 := 60119c94e55cf7932f8b97b9fc84afb416c40cbf
 release_target_1.1 := eco
 release_commit_2.0.1 := 78e18f0d8473650e76e720a938d137d60382865d
 release_target_2.0.1 := gds
+release_commit_2.1 := f2cd3801d96c53577eb0c869255e707186b2509b
+release_target_2.1 := gds
 
 # release_rule VERSION
 define release_rule
@@ -29,7 +31,7 @@ release-$(1):
 		|| { echo "release $(1): the rebuilt final DEF is not the released one"; exit 1; }
 	@echo "release $(1): final DEF matches its recorded SHA-256 $$$$(cut -c1-16 releases/release_$(1).sha256)..."
 endef
-$(foreach version,1.0 1.1 2.0.1,$(eval $(call release_rule,$(version))))
+$(foreach version,1.0 1.1 2.0.1 2.1,$(eval $(call release_rule,$(version))))
 
 # The start of the grade's frozen check
 RELEASE_1.1_DEF := build/release-1.1/src/build/eco/final/lahr_orb.def
