@@ -14,6 +14,16 @@ set ::timing_model_view 1
 read_sdc sdc/lahr_orb_$env(BLOCK_MODE).sdc
 set_propagated_clock [all_clocks]
 
+# OpenSTA passes no clock edge through an integrated clock gate whose test
+# enable is held at 1, so in shift every flop behind a register gate would go
+# untimed here, while the models time it. In shift scan_en is held at the scan
+# flops' own SE pins instead, which leaves the register gates open, as they
+# are on the tester.
+if {$env(BLOCK_MODE) eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == SE"]
+}
+
 # Clock periods, and the registers that the port budgets count from, early
 # and late
 foreach clock [all_clocks] {

@@ -65,6 +65,18 @@ if {$env(READBACK_SPEF) ne ""} {
     set_operating_conditions -analysis_type on_chip_variation
     set sta_recovery_removal_checks_enabled 1
     set sta_gated_clock_checks_enabled 1
+
+    # OpenSTA passes no clock edge through an integrated clock gate whose test
+    # enable is held at 1, which would leave every flop behind a register
+    # gate untimed in shift, where the sign-off times it. Where the
+    # constraints hold scan_en at 1, it is held at the scan flops' own SE pins
+    # instead, which leaves the register gates open, as they are in shift.
+    set scan_enable [get_ports -quiet scan_en]
+    if {[llength $scan_enable] && [sta::pin_sim_logic_value [sta::get_port_pin $scan_enable]] eq "1"} {
+        unset_case_analysis $scan_enable
+        set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == SE"]
+        puts "scan_en held at the scan flops' SE pins"
+    }
     puts "UNIT [sta::time_ui_sta 1]"
     foreach clock [all_clocks] { puts "PERIOD [get_name $clock] [get_property $clock period]" }
     puts "SLACK setup [worst_slack -max]"
