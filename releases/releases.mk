@@ -13,7 +13,7 @@ release_commit_1.1 := 60119c94e55cf7932f8b97b9fc84afb416c40cbf
 release_target_1.1 := eco
 release_commit_2.0.1 := 78e18f0d8473650e76e720a938d137d60382865d
 release_target_2.0.1 := gds
-release_commit_2.1 := f2cd3801d96c53577eb0c869255e707186b2509b
+release_commit_2.1 := 48f17fe158240f2f4b6d3150658be49ca3626c61
 release_target_2.1 := gds
 
 # release_rule VERSION
