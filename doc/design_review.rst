@@ -406,7 +406,7 @@ run.
        the leaf nets behind them: at most 95.0 mW on the workload and
        13.0 mW idle. The first is a goal of the sign-off, the second the
        idle check that ``make signoff`` runs.
-     - r18, the release run: the sign-off's power and the power split of
+     - r19, the release run: the sign-off's power and the power split of
        the release with its per-register tables
    * - P2
      - Gate enables read at placement with ideal clocks look better than
@@ -429,7 +429,7 @@ run.
        capture from each macro, and the macro clock latency was derived
        again on the gated tree: -57 ps at SS, for 30.4 to 39.3 ps at FF.
      - r17's clock-tree stage; the per-macro slack table and hold at FF of
-       r18
+       r19
    * - P4
      - The power split's scripts accepted only release 2.0's DEF checksum,
        filed every clock gate as a macro gate and found enabled flops by
@@ -441,4 +441,4 @@ run.
        power-cases``). r14's tables come out byte for byte on release
        2.0.1's database.
      - the bad cases and r14's tables written again (r14's record, Scripts
-       for later releases); the power split of r18
+       for later releases); the power split of r19

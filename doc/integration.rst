@@ -1,11 +1,15 @@
 Lahr-ORB integration notes
 ==========================
 
-These notes are those of release 2.0.1, the 1.2 GHz grade, which is the
-release to integrate. It is release 2.0's layout, signed off under the
-corrected bench (run r15), so its timing views, abstract and GDS are byte for
-byte release 2.0's. Where releases 1.0 and 1.1 (1.0625 GHz) differ, the
-section Grades below says how.
+These notes are those of release 2.1, the 1.2 GHz grade with clock gates on
+the registers that load rarely (run r19), which is the release to
+integrate. Its interface is release 2.0.1's: the same ports, pins,
+registers, budgets and function, cycle for cycle at the ports. Its GDS,
+abstract and timing views are new, and a chip that used release 2.0.1
+swaps them. Release 2.0.1 is release 2.0's layout signed off under the
+corrected bench (run r15), with views byte for byte release 2.0's. Where
+releases 1.0 and 1.1 (1.0625 GHz) differ, the section Grades below says
+how.
 
 Lahr-ORB sits in a 4:1 strip between the mesh stop on its north edge and the
 link layer on its south edge, one instance per x16 CXL port. It is a flat
@@ -349,9 +353,12 @@ strap, from above or by abutment at the edges.
 
 The block holds its own static drop to 3% per rail, measured from its M9
 straps on the workload with each macro's Liberty power plus 2.85 mW. The
-sign-off of run r12 reads 0.87% (6.1 mV) at 102.1 mW at 833 ps (run r07,
-at 941 ps: 0.86%, 6.0 mV at 90.2 mW), with the supplies ideal at the
-straps. That 3% is the block's share of the chip's limit. The drop in the
+sign-off of release 2.1 (run r19) reads 0.74% (5.2 mV) at 91.6 mW at
+833 ps (release 2.0.1, run r15: 0.87%, 6.1 mV at 101.9 mW; run r07, at
+941 ps: 0.86%, 6.0 mV at 90.2 mW), with the supplies ideal at the straps.
+Idle with the clock running, release 2.1 draws 11.0 mW besides the macros'
+flat 57 mW by the power split of r19 (release 2.0.1: 20.4 mW), since the
+flops behind register gates see no clock edge while their registers hold. That 3% is the block's share of the chip's limit. The drop in the
 chip's grid down to the straps adds to it, and the chip must budget its own
 share so that the sum stays within the chip's limit.
 
@@ -401,12 +408,24 @@ release 1.1 swaps the abstract and the timing views and nothing else.
      - the same
      - the same
 
+Release 2.1 takes release 2.0.1's place in the same way: the frozen check
+and the abstract's read-back compare it with release 1.1's rebuilt final
+DEF, and its ports, pins and function are unchanged. Its timing views differ
+from release 2.0.1's because the clock tree does: the insertion delay of
+``clk`` is 263.8 ps at SS in the sign-off (release 2.0.1: 238.7 ps), the
+skew 22.0 ps and the port registers' spread 12.8 ps, and the macro clock
+latency asked of the tree is -57 ps at SS. The port budgets still count
+from the mean arrival at the port registers. Hold at FF inside the block
+keeps +7.4 ps, the least of any release, so a top whose flat timing of the
+block reads hold a few ps worse than the block alone should check release
+2.1's hold flat.
+
 Release 2.0 (commit bdc768d) is not signed off, because its locked bench
 raced the asynchronous ``apb_clk`` after a core reset; release 2.0.1 has the
-same layout and views and is signed off. Releases 1.0, 1.1 and 2.0.1 are
-rebuilt from their own commits (``make release-1.0``, ``make release-1.1``,
-``make release-2.0.1``), each checked against the SHA-256 of its final DEF
-recorded in ``releases/``.
+same layout and views and is signed off. Releases 1.0, 1.1, 2.0.1 and 2.1
+are rebuilt from their own commits (``make release-1.0``, ``make
+release-1.1``, ``make release-2.0.1``, ``make release-2.1``), each checked
+against the SHA-256 of its final DEF recorded in ``releases/``.
 
 Hand-off views
 --------------
@@ -496,7 +515,7 @@ or its figures differ from the block's.
 * Read the reset ports' arcs as presence only. Their one-period bound
   without clock latency becomes a setup arc against ``clk`` in the model.
 
-In run r12, and byte for byte in run r15, the models' clock tree paths of ``clk`` (``min_clock_tree_path``
+In run r12, and byte for byte in run r15 (release 2.0.1), the models' clock tree paths of ``clk`` (``min_clock_tree_path``
 and ``max_clock_tree_path``, rising edge at the smallest input slew of
 their tables) run from 161.2 to 237.8 ps at SS and from 95.9 to 143.2 ps at
 FF. The port budgets count from the mean arrival at the port registers,

@@ -171,3 +171,43 @@ Stages that a run did not reach are marked n/r.
      - 0
      - 52,701
      - 7,461
+   * - `r16 <r16_first_placement.rst>`_
+     - 99c109c, de65a3c
+     - release 2.1's first placement: 272 register gates on 6,160 flops; placed register gate enables +130.8 ps at SS
+     - +82.2 / +82.2 (placed, ideal clocks)
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 36,690
+     - n/r
+   * - `r17 <r17_gated_layout.rst>`_
+     - f221a15 to de65a3c
+     - release 2.1 to GDS: the tree stopped at -60 ps and with a 12 ps skew bound, passed at -57 ps; 3 router markers mended; first sign-off figures, 91.61 mW
+     - +53.2 / +53.2 (sign-off, extracted)
+     - 0
+     - +7.4 at FF
+     - none
+     - 0 (3 before the route mend)
+     - 42,353
+     - 6,811
+   * - `r18 <r18_first_clean_run.rst>`_
+     - f2cd380
+     - first clean make signoff of release 2.1: SIGNOFF PASS, then the Liberty read-back failed 240 ports in shift (OpenSTA and a held test enable)
+     - +53.2 / +53.2 (sign-off, extracted)
+     - 0
+     - +7.4 at FF
+     - none
+     - 0
+     - 42,353
+     - 6,811
+   * - `r19 <r19_release_2_1.rst>`_
+     - 48f17fe
+     - release 2.1: make signoff SIGNOFF PASS with the power goal (91.61 mW) and the idle check (10.96 mW) met, release run SIGNOFF PASS
+     - +53.2 / +53.2 (sign-off, extracted)
+     - 0
+     - +7.4 at FF
+     - none
+     - 0
+     - 42,353
+     - 6,811
