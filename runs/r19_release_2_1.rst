@@ -291,7 +291,20 @@ and the three modes' constraints, each read back as above.
 CI
 --
 
-R19_CI
+``.ci/run`` on a clean clone of 7a7f533 (this record's commit before this
+section) with an empty ``HOME`` passed in 452 s on an otherwise idle
+machine: the lock, the function checks on all twelve runs, the flow through
+global placement with the floorplan, reset, scan and four-state checks,
+equivalence and the early sign-off.
+
+.. code-block:: text
+
+   == function passed in 259 s
+   == ci-flow passed in 192 s
+   ci: 2 passed, 0 failed
+
+A try of 6d55fab had failed on the floorplan check's starting utilization
+(r18's record), and one of f2cd380 passed in 615 s.
 
 Not checked
 -----------
