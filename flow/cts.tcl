@@ -3,6 +3,7 @@
 set input_db 2_3_detail_place
 set both_corners 1
 source flow/load.tcl
+source flow/spare_check.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
@@ -31,5 +32,6 @@ set_propagated_clock [all_clocks]
 # gate's enable or the gated table leaves miss their figures at SS
 source flow/clock_check.tcl
 
+check_spares 3_1_cts
 write_db $build_dir/3_1_cts.odb
 write_def $build_dir/3_1_cts.def

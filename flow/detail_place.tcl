@@ -1,7 +1,8 @@
 # Buffering, the scan enable tree and detailed placement
 
-set input_db 2_2_scan_stitch
+set input_db 2_2_spares
 source flow/load.tcl
+source flow/spare_check.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -10,6 +11,20 @@ source flow/register_gates.tcl
 place_gates_by_flops
 estimate_parasitics -placement
 set_gate_latencies
+
+# The tree builds each macro clock pin early by the advance, and the macro's
+# gate ahead of it by one cell and one stage more, about 115 ps at SS. With
+# ideal clocks placement repair would judge the gate enables that much too
+# kindly, so they are timed here with those latencies. The advance is the
+# one that release 2.1's tree built at SS (51.9 to 63.3 ps in r19), not the
+# tree builder's setting, so that the setting can be chosen on a placement
+# that stays put.
+set macro_advance_slow 57.0
+set macro_gates [get_cells $macro_gate_pattern]
+set_clock_latency [expr {-$macro_advance_slow - $gate_subtree_cell - $gate_subtree_stage}] \
+    [get_pins -of_objects $macro_gates -filter "name == CLK"]
+set_clock_latency [expr {-$macro_advance_slow}] [get_pins -of_objects $macro_gates -filter "name == GCLK"]
+puts "macro gate latencies: [llength $macro_gates] gates"
 
 # Port buffers, then slew, load and fan-out repair. Every port that switches
 # gets a buffer of its own, so that no neighbour drives or loads the logic
@@ -36,6 +51,7 @@ foreach line [gate_enable_lines "placed register gate enable setup slack" [gate_
     puts $line
 }
 
+check_spares 2_3_detail_place
 write_db $build_dir/2_3_detail_place.odb
 write_def $build_dir/2_3_detail_place.def
 write_verilog -remove_cells $tap_master $build_dir/2_3_detail_place.v

@@ -4,6 +4,7 @@ set input_db 3_2_repair
 set both_corners 1
 set ::clock_tree_built 1
 source flow/load.tcl
+source flow/spare_check.tcl
 
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set_propagated_clock [all_clocks]
@@ -29,6 +30,7 @@ report_tns
 # confirm that nothing is left to repair.
 check_antennas
 
+check_spares 4_1_global_route
 write_db $build_dir/4_1_global_route.odb
 write_def $build_dir/4_1_global_route.def
 write_guides $build_dir/4_1_global_route.guide

@@ -4,6 +4,7 @@ set input_db 3_1_cts
 set both_corners 1
 set ::clock_tree_built 1
 source flow/load.tcl
+source flow/spare_check.tcl
 
 set_propagated_clock [all_clocks]
 
@@ -19,5 +20,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+check_spares 3_2_repair
 write_db $build_dir/3_2_repair.odb
 write_def $build_dir/3_2_repair.def

@@ -5,6 +5,7 @@ set both_corners 1
 set ::clock_tree_built 1
 set extract_first 1
 source flow/load.tcl
+source flow/spare_check.tcl
 
 set_propagated_clock [all_clocks]
 report_worst_slack -max
@@ -41,5 +42,6 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 
+check_spares 4_3_route_repair
 write_db $build_dir/4_3_route_repair.odb
 write_def $build_dir/4_3_route_repair.def

@@ -170,10 +170,14 @@ set clock_skew_limit 30
 # or with 46 ps of slew. On release 2.1's placement with the register gates
 # (r16), -60 ps gave 29.7 to 41.8 ps and the gated table leaves 18.4 ps from
 # the decision registers, -57 ps gave 30.4 to 39.3 ps and 13.2 ps, and -55 ps
-# gave 26.5 to 41.5 ps and 21.5 ps.
+# gave 26.5 to 41.5 ps and 21.5 ps. Release 2.2's spares move the placement
+# a little, and the table leaves respond to the latency without any trend:
+# on its placement, with the macro gates timed early there, -57 ps left them
+# 23.4 ps apart, and of -55 to -61 ps only -55 ps passed all four checks
+# (13.2 ps, 25.5 to 35.9 ps at FF, 123.5 ps of gate enable slack at SS).
 set macro_clock_advance 30
 set macro_clock_advance_tolerance 10
-set macro_clock_latency_slow -57
+set macro_clock_latency_slow -55
 set macro_gate_setup_least 20
 
 # The register gates' enables are held to the macro gates' least, since the
