@@ -55,17 +55,19 @@ $(eval $(call layout_stage,taps,1_4_grid,1_5_taps))
 $(eval $(call layout_stage,scan_swap,1_5_taps,1_6_scan_swap))
 $(eval $(call layout_stage,global_place,1_6_scan_swap,2_1_global_place))
 $(eval $(call layout_stage,scan_stitch,2_1_global_place,2_2_scan_stitch))
-$(eval $(call layout_stage,detail_place,2_2_scan_stitch,2_3_detail_place,flow/register_gates.tcl))
+# Spare groups after the chains, checked by name after every later stage
+$(eval $(call layout_stage,spares,2_2_scan_stitch,2_2_spares,flow/spare_check.tcl))
+$(eval $(call layout_stage,detail_place,2_2_spares,2_3_detail_place,flow/register_gates.tcl flow/spare_check.tcl))
 # The tree builder's own options come from a hook
 export CTS_HOOK := tools/hooks/cts.tcl
 export FLOORPLAN_HOOK := tools/hooks/floorplan.tcl
 export REPORT_HOOK := tools/hooks/report.tcl
-$(eval $(call layout_stage,cts,2_3_detail_place,3_1_cts,flow/clock_report.tcl flow/clock_check.tcl flow/register_gates.tcl $(CTS_HOOK)))
-$(eval $(call layout_stage,repair,3_1_cts,3_2_repair))
-$(eval $(call layout_stage,global_route,3_2_repair,4_1_global_route))
-$(eval $(call layout_stage,detail_route,4_1_global_route,4_2_detail_route))
-$(eval $(call layout_stage,route_repair,4_2_detail_route,4_3_route_repair,flow/route_mend.tcl))
-$(eval $(call layout_stage,fill,4_3_route_repair,5_1_fill))
+$(eval $(call layout_stage,cts,2_3_detail_place,3_1_cts,flow/clock_report.tcl flow/clock_check.tcl flow/register_gates.tcl $(CTS_HOOK) flow/spare_check.tcl))
+$(eval $(call layout_stage,repair,3_1_cts,3_2_repair,flow/spare_check.tcl))
+$(eval $(call layout_stage,global_route,3_2_repair,4_1_global_route,flow/spare_check.tcl))
+$(eval $(call layout_stage,detail_route,4_1_global_route,4_2_detail_route,flow/spare_check.tcl))
+$(eval $(call layout_stage,route_repair,4_2_detail_route,4_3_route_repair,flow/route_mend.tcl flow/spare_check.tcl))
+$(eval $(call layout_stage,fill,4_3_route_repair,5_1_fill,flow/spare_check.tcl))
 
 # Hand-off views of the final database: abstract, parasitics and one timing
 # model a corner, each corner in a session of its own
