@@ -129,3 +129,10 @@ model = ["sim/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.sv"]
+
+# Each table entry in turn holds a lone request that a younger one on its line waits for
+[[extra_bench]]
+top = "table_line_tb"
+files = ["tb/orb_bench_pkg.sv", "tb/orb_mesh_stop.sv", "tb/orb_link_layer.sv", "tb/orb_apb_master.sv", "tb/orb_tap_model.sv", "tb/orb_reference_model.sv", "tests/table_line_tb.sv"]
+inc = ["tb"]
+plusargs = ["+seed=1"]
