@@ -118,6 +118,32 @@ the assertion in ``orb_mbist`` stops it if any macro enable is high while the
 settle counter runs. The TAP-side model drives the segment through a TAP
 state machine, as test software would.
 
+From release 2.2 the sign-off also runs a second bench top, the table walk
+(``table_line_tb`` in ``tests/table_line_tb.sv``), as an extra bench of the
+grade's configuration. It reuses the locked bench's package, mesh stop, link
+layer, APB master, TAP-side model and reference model unchanged, so every
+check of the reference model above applies, and it has one run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - run
+     - what it checks
+   * - ``+seed=1``
+     - posted writes and cache requests that get credits only by grant. In
+       each of 48 rounds a lone posted write waits without a credit in the
+       next write entry, and a cache request on its line, with its credit in
+       hand, follows 2 to 5 cycles later and must stay until the write has
+       left. Then 48 rounds the other way, a lone cache request in each
+       request entry with a posted write behind it. The reference model
+       times each of the 96 releases, and ``HOLDS`` must read 96 at the end
+
+Every round takes a fresh line, and the io port register still holds the
+previous round's header when the posted write arrives, so an entry that
+keeps a stale line lets the younger request leave early. The run takes
+about 2,900 core cycles, under a second in Verilator.
+
 Models
 ------
 
@@ -249,20 +275,34 @@ seen at the ports:
      - The write goes to a line of a message that the run discards. The
        select follows four cycles later, and no chosen slot reads that line.
 
-The register clock gates of release 2.1 move the draw, and one new survivor
-could be seen at the ports by a run that the locked bench does not have:
-``posted_valid`` inverted in the enable of ``g_write_entry[26].u_line_gate``.
-Entry 26 then takes the line of whatever the io port register held in the
-cycles before its posted write, and not the write's own line. With that
-mutant put in by hand, 16 of the 19 posted writes that ``+test=conflict``
-stores in entry 26 keep a wrong line, but every cache request to their line
-also matches another posted write to the same line, and the bench sees no
-slot change. A run in which one cache request conflicts with one lone
-posted write in each write entry in turn would catch it. On that RTL the
-function checks give 100% of 732 lines and 290 branches, and 29 of 30 and
-17 of 20 mutants (one more proved equivalent), with the element bit, the
-cache request port register and the io payload write as the other
-survivors.
+The register clock gates of release 2.1 moved the draw and left one more
+survivor, mutant 106 of the control draw: ``posted_valid`` inverted in the
+enable of ``g_write_entry[26].u_line_gate``. Unlike the others, it can be
+seen at the ports. Entry 26 then takes the line of whatever the io port
+register held in the cycles before its posted write, and not the write's own
+line. With that mutant put in by hand, 16 of the 19 posted writes that
+``+test=conflict`` stores in entry 26 keep a wrong line, but every cache
+request to their line also matches another posted write to the same line,
+and the locked bench sees no slot change. The survivor was a gap in the
+locked bench's traffic, not a limit of the ports.
+
+From release 2.2 on the table walk catches it. In round 26 the cache request
+leaves ahead of the lone posted write on its line, and the reference model
+fails the run (``cycle 930: message 54 (channel 3, transferred in cycle
+925) leaves before older message 53 (channel 0, transferred in cycle 921)
+on the same line``). The round's own hold check, the count of timed
+releases (95) and ``HOLDS`` (95) fail with it. With the table walk the function
+checks give 100% of 732 lines and 290 branches, and 29 of 30 and 18 of 20
+mutants (one more proved equivalent). The survivors are the element bit,
+the cache request port register and the io payload write at a memory test
+start of the table above.
+
+Note that the sign-off counts an extra bench in the coverage and mutant
+checks only, and not in a release run (``--release``), which judges the
+locked bench alone, as its notes say. A release run therefore still shows
+the locked bench's figures, the same coverage and 29 of 30 and 17 of 20
+mutants, with mutant 106 among the survivors. The bench check, too, runs only the locked bench's
+twelve runs.
 
 The 1.2 GHz grade
 -----------------

@@ -108,9 +108,14 @@ empty (about 14 mW idle before this release) and holding the macros' bus
 pins are left for a later release. The kit has no antenna rules, every
 figure that involves the macros rests on their typical-only views, the scan
 pattern is simulated without delays and its captured values are not
-compared with a model, equivalence is proved with `scan_en` at 0, and four
-mutants cannot be seen at the ports (one of them a register gate's enable
-in a table entry, which the locked bench's traffic never makes visible).
+compared with a model, equivalence is proved with `scan_en` at 0, and three
+mutants cannot be seen at the ports. A fourth survivor of release 2.1's
+draw, a register gate's enable in a table entry, was a gap in the locked
+bench's traffic, and from release 2.2 on the table walk bench
+(`tests/table_line_tb.sv`) catches it, which makes 18 of 20 in the control
+draw. The sign-off counts that bench for coverage and mutants but not in a
+release run, so a release run still shows the locked bench's 17 of 20 with
+that mutant among the survivors (Verification plan, Coverage and mutants).
 
 ## Building
 
