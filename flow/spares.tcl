@@ -265,3 +265,4 @@ check_spares 2_2_spares
 
 write_db $build_dir/2_2_spares.odb
 write_def $build_dir/2_2_spares.def
+write_verilog -remove_cells $tap_master $build_dir/2_2_spares.v
