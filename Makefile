@@ -128,11 +128,11 @@ register-gates: stage-synth
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIG := signoff/lahr_orb_1200.toml
 SIGNOFF_OUT := build/signoff/lahr_orb_1200
-SIGNOFF_RELEASE ?= 2.1
+SIGNOFF_RELEASE ?= 2.2
 SIGNOFF_POWER_TABLES ?= build/power/tables.rst
 signoff: release-1.1 gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) check-macro-slack check-utilization check-floorplan check-reset check-reset-x RUN="$(RUN)" \
+	$(MAKE) check-macro-slack check-utilization check-floorplan check-spare-table check-reset check-reset-x RUN="$(RUN)" \
 		RESET_NETLIST=$(FINAL)/lahr_orb.v RESET_TARGET=$(FINAL_STAGE)
 	$(MAKE) check-scan SCAN_NETLIST=$(FINAL)/lahr_orb.v SCAN_TARGET=view-abstract
 	$(MAKE) views RUN="$(RUN)"
@@ -195,6 +195,31 @@ check-reset: $(RESET_TARGET)
 	@if RESET_NETLIST=tests/cases/reset_reach_bad.v sta -no_splash -exit signoff/checks/reset_reach.tcl > $(LOGS)/reset_reach_case.log 2>&1; then \
 		echo "reset reach check passed a netlist that gates ready with the reset"; exit 1; \
 	else grep "^FAIL" $(LOGS)/reset_reach_case.log | sed 's/$$/ (bad case, as expected)/'; fi
+
+# The spare table of the build against the committed one, which an ECO on
+# release 2.2 reads; make spare-table writes it anew. A copy that lacks one
+# spare must fail.
+SPARE_TABLE := releases/spares_2.2.csv
+.PHONY: check-spare-table spare-table
+check-spare-table: stage-2_2_spares
+	@cmp -s $(BUILD)/spares.csv $(SPARE_TABLE) || { diff $(BUILD)/spares.csv $(SPARE_TABLE) | head -5; \
+		echo "FAIL the spare table of the build differs from $(SPARE_TABLE)"; exit 1; }
+	@echo "spare table: $$(grep -c '^spare_' $(SPARE_TABLE)) spares, the build's equal to $(SPARE_TABLE)"
+	@grep -v '^spare_07_XOR2x1_0,' $(SPARE_TABLE) > $(LOGS)/spares_case.csv
+	@if cmp -s $(BUILD)/spares.csv $(LOGS)/spares_case.csv; then \
+		echo "spare table check passed a table without spare_07_XOR2x1_0"; exit 1; \
+	else echo "FAIL the spare table differs without spare_07_XOR2x1_0 (bad case, as expected)"; fi
+
+spare-table: stage-2_2_spares
+	cp $(BUILD)/spares.csv $(SPARE_TABLE)
+
+# Map of the spare groups (red) over the macros and the design's flops of a
+# placed stage
+SPARE_MAP_LEFS = $(shell echo 'source flow/settings.tcl; puts [join [concat $$cell_lefs $$macro_lefs]]' | tclsh)
+.PHONY: spare-map
+spare-map: stage-$(PLACED)
+	$(PYTHON_EXE) runs/spare_map.py --def $(BUILD)/$(PLACED).def --spares $(BUILD)/spares.csv \
+		--lef $(SPARE_MAP_LEFS) --out $(BUILD)/spare_map.png --width 1200
 
 # The viewer draws standard cells only at a fine scale, so the picture is
 # drawn large and then reduced
