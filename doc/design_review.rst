@@ -442,3 +442,76 @@ run.
        2.0.1's database.
      - the bad cases and r14's tables written again (r14's record, Scripts
        for later releases); the power split of r19
+
+Releases 2.2 and 2.2.1: spare cells and a metal-only change
+-----------------------------------------------------------
+
+The review of the plan for the spare cells of release 2.2 and the link
+pause of release 2.2.1 found five faults before the first run. K3 to K5
+concern the metal-only change itself and are covered in release 2.2.1,
+which has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - K1
+     - 112 spare ``SDFHx1`` with tied clocks (120 in the plan's count):
+       placed before the chain stitch, they stop it on a scan flop with no
+       clock of a scan domain; placed after, the chain check, the floorplan
+       and scan check, the chain file writer and its read-back count them as
+       unchained scan flops and fail.
+     - serious
+     - The spares are placed after the stitch, and the four scan checks
+       exempt exactly the spares of the generated spare table. An unchained
+       design flop or a spare missing from the table still fails each of
+       them.
+     - the scan checks and their bad cases in ``make ci`` and ``make
+       signoff`` of r22
+   * - K2
+     - ``dont_touch`` on every spare: the tree builder stops on a
+       ``dont_touch`` flop, so the flow would end at the clock tree.
+     - serious
+     - ``dont_touch`` on the spare gates, ties and tie nets only. Every
+       stage after the spare stage checks by name against the spare table
+       that no spare moved, was resized or was removed.
+     - the clock-tree stage log and the spare check after each stage of
+       r21 and r22, fill included
+   * - K3
+     - A new flop clocked by the gate of the register beside it: beside
+       ``core_read_data`` a core reset never clears ``pause``, and beside
+       ``slot_count`` a write of ``pause`` = 0 while paused never lands.
+     - serious
+     - An ECO flop takes a leaf whose gate opens whenever it loads or
+       resets: ``pause`` an ungated leaf of ``clk``, the APB-side bit the
+       gate of the request fields.
+     - release 2.2.1's bench (core reset during a pause, resume while paused
+       and idle), its gate-level runs from all ones and its equivalence; not
+       yet run
+   * - K4
+     - ``apb_wdata[2]`` is unread in release 2.2 and has no port buffer, and
+       the matching paths of bits 0 and 1 were the worst hold paths of
+       release 2.1's placement; a bare wire to a spare flop fails the
+       electrical check and misses hold.
+     - serious
+     - Spare groups within reach of the west edge's pins (about 18 um in
+       release 2.2), one spare ``BUFx2`` as the port buffer and one kept for
+       hold, and hold at FF read on the ECO's extracted routes before
+       sign-off.
+     - the spare grid of r20 for the groups; release 2.2.1's electrical check
+       and hold at FF; not yet run
+   * - K5
+     - An incremental route of the changed nets with M6 to M9 frozen moves
+       neighbours and clock trunks, and lowering the top layer stops at old
+       guides, so either the route stops or the frozen layers change.
+     - serious
+     - The changed nets are routed in a scratch session from release 2.2's
+       DEF with every other net special, on M2 to M5, and spliced into the
+       patched DEF; the M6 to M9 shapes are compared before sign-off.
+     - release 2.2.1's ``[frozen]`` layers and its route record; not yet
+       run

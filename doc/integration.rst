@@ -340,6 +340,37 @@ outside the edge and the straps from above. M8 has no pins and is obstructed
 whole. Inside, the macros keep a halo of 1 um, and the macro row stays
 5 um from the west and east edges of the core.
 
+Spare cells
+-----------
+
+From release 2.2 the block carries 56 groups of spare cells in its base
+layers, 896 cells in all, on a grid of about 18 um over the bands and the
+macro row's channels and ends (see Spare cells in the specification). Each
+group holds two ``SDFHx1``, two each of ``NAND2x1``, ``NOR2x1``, ``INVx1``
+and ``BUFx2``, one each of ``AO21x1``, ``AOI22x1``, ``OAI21x1`` and
+``XOR2x1``, and its own ``TIEHIx1`` and ``TIELOx1``, to which every input of
+the group is tied. Outputs are open, and the spare flops' clocks are tied
+low, so the spares draw leakage alone. They change no function, timing view
+or pin, and the chip needs to do nothing for them.
+
+A metal-only change uses them as follows:
+
+#. The change is made in the RTL, and a copy with it is synthesized as the
+   reference for equivalence.
+#. The changed logic is mapped onto the nearest free spares of each type in
+   the spare table (``releases/spares_2.2.csv``), which gives each spare's
+   group, cell, place and tie nets.
+#. Each used input is cut from its tie net and joined to its new net, and
+   each used output drives its loads. The base layers stay as they are: no
+   cell is added, removed, moved or resized, and fill stays.
+#. A spare flop takes a leaf of its own clock whose gate opens whenever the
+   flop loads or resets, and is stitched into a chain of that clock next to
+   it, so scan stays full.
+#. Only the changed nets are routed, on the lower metals, and the masks that
+   change are listed with the change. An input that no logic read before,
+   such as ``apb_wdata[2]``, has no port buffer, and a spare ``BUFx2`` of the
+   west end becomes one.
+
 Power
 -----
 

@@ -942,6 +942,96 @@ the report holds the scan flops' own scan enable pins at 1 and leaves the
 gates' test enable free, because OpenSTA passes no rising edge through a
 gate whose test enable is held at 1 and would leave its flops untimed.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.2 the base layers carry spare cells, so that a late change
+of function can be made with new metal and via masks alone. They stand in
+groups of one mix, all RVT and all of cells that the design already uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a group
+     - for
+   * - ``SDFHx1``
+     - 2
+     - a register, stitched into a chain of its clock when it is used
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any two-input function
+   * - ``INVx1``, ``BUFx2``
+     - 2 each
+     - inversion, and repeaters or a port buffer on an ECO net
+   * - ``AO21x1``, ``AOI22x1``, ``OAI21x1``
+     - 1 each
+     - read multiplexer terms and enables
+   * - ``XOR2x1``
+     - 1
+     - compares and parity
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - the group's input ties
+
+A group is two abutting rows of 3.7 um, 1.92 um2 of cells. Every input, the
+flops' clock, data and scan pins included, is tied through its own group's
+tie cells, never to a rail, and every output is left open. Each tie drives
+16 pins. Liberty and the SDC set no fanout limit on ASAP7, so one tie of
+each kind is enough. The flops' clock pins are tied low, which keeps them
+out of the clock tree and draws no clock power. The cells are named
+``spare_GROUP_CELL_INDEX`` (``spare_16_BUFx2_1``), and their tie nets
+``spare_GROUP_low`` and ``spare_GROUP_high``.
+
+The groups stand on a grid over the standard-cell area, at about 18 um in
+each direction. The area falls into fourteen regions: the south band
+(286.2 x 17.9 um between the core edge and the macro halos), the north band
+(286.2 x 18.0 um), the ten channels of the macro row (about 5.9 x 35.6 um
+between halos) and its west and east ends (19.7 x 35.6 um). Each region is
+divided into cells of about the pitch along each side, rounded and at least
+one, with a group at the centre of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - groups
+     - pitch
+   * - south and north bands
+     - 16 each
+     - 17.9 um along the band
+   * - 10 channels, west and east ends
+     - 2 each
+     - 17.8 um up the row
+   * - all
+     - 56
+     - 
+
+That gives 896 cells and 107.8 um2, about 2.1% of the placed cells, and
+raises the starting utilization of the frozen outline by 0.005. The
+farthest flop from the centre of its nearest group is 19.1 um (Manhattan)
+against the plan's 25 um. The west end's groups lie within about 18 um of
+the APB and segment pins, because an input that no logic reads, such as
+``apb_wdata[2]``, has no port buffer, and an ECO that starts to read one
+needs a spare buffer near its pin.
+
+The spare stage runs after the chains are stitched, since the stitch stage
+stops on a scan flop with no clock of a scan domain, and before detailed
+placement. For each grid point it queries the rows within 2 um for a
+two-row span that no fixed cell, tap or macro halo takes, and chooses the
+one that overlaps the fewest globally placed cells, then the nearest. The
+spares are fixed there, so legalization moves only the design's cells. The
+spare gates, ties and tie nets are ``dont_touch``. The spare flops cannot
+be, because the tree builder stops on a ``dont_touch`` flop, so every later
+stage checks by name against the spare table that no spare moved, was
+resized or was removed. The table (``releases/spares_2.2.csv``) gives each
+spare's group, cell, place and tie nets for an ECO to read.
+
+The spare flops are in no chain, and the chain lengths are release 2.1's.
+The project's scan checks, which count every scan flop, exempt exactly the
+spares in the table, and an unchained design flop or a spare missing from
+the table still fails them.
+
 Power grid
 ----------
 
