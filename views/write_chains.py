@@ -10,6 +10,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "signoff", "checks"))
 from abstract_ports import read_ports  # noqa: E402
 from scan_chains import CHAINS, read_chain_list, read_netlist, walk  # noqa: E402
+from spare_table import exempt, read_spares, summary  # noqa: E402
 
 CHAIN_LIMIT = 600
 GENERATOR = "views/write_chains.py"
@@ -69,6 +70,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--macros-idle", action="store_true",
                         help="the netlist holds every macro idle while test_mode is 1, as the scan check has shown")
+    parser.add_argument("--spares", help="spare table of the spare stage, whose scan flops are in no chain")
     arguments = parser.parse_args()
 
     shift_sdc = os.path.join(ROOT, "sdc", "lahr_orb_shift.sdc")
@@ -79,6 +81,9 @@ def main():
             fail(f"missing input {path}")
     if arguments.stitch_log is not None and not os.path.isfile(arguments.stitch_log):
         fail(f"missing stitching log {arguments.stitch_log}")
+    table, faults = read_spares(arguments.spares)
+    for fault in faults:
+        fail(fault)
     if failures:
         return 1
 
@@ -149,6 +154,11 @@ def main():
         print(f"chain {chain}: {clock} {edge}, {len(members)} flops, "
               f"{'inverting' if polarity else 'same polarity'}, {len(path) - len(members)} buffers and inverters")
 
+    exempted, faults = exempt(table, {plain(name): cell for name, (cell, _) in cells.items()},
+                              {plain(name): found[0] for name, found in placed.items()})
+    for fault in faults:
+        fail(fault)
+    flops_in_netlist = [name for name in flops_in_netlist if plain(name) not in exempted]
     twice = [name for name, found in placed.items() if len(found) > 1]
     left_out = [name for name in flops_in_netlist if name not in placed]
     if twice:
@@ -157,6 +167,8 @@ def main():
         fail(f"{len(left_out)} of the {len(flops_in_netlist)} scan flops in no chain, such as {left_out[0]}")
     print(f"chains: {len(chains)} walked, {len(placed)} of {len(flops_in_netlist)} scan flops placed; "
           + ("stitching log compared" if listed is not None else "no stitching log given, not compared"))
+    if arguments.spares is not None:
+        print(summary(table, exempted))
     if failures:
         print("CHAIN FILE NOT WRITTEN")
         return 1
@@ -175,6 +187,10 @@ def main():
         "# complement of the bit applied at scan_in, and UNLOAD is 1 when scan_out",
         "# shows the complement of the value the flop holds. The inverters of a chain",
         "# are the inverting cells between its flops beside the flops' own QN.",
+    ]
+    if exempted:
+        lines.append(f"# The netlist's {len(exempted)} spare flops, named spare_*, are in no chain.")
+    lines += [
         "",
         "design lahr_orb",
         f"chains {len(chains)}",

@@ -9,6 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from floorplan_scan import tcl_list, tcl_settings  # noqa: E402
 from scan_chains import BUFFERS, read_netlist  # noqa: E402
+from spare_table import exempt, plain, read_spares, summary  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 CHAINS = 20
@@ -94,11 +95,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("chain_file")
     parser.add_argument("netlist")
+    parser.add_argument("--spares", help="spare table of the spare stage, whose scan flops are in no chain")
     arguments = parser.parse_args()
 
     for path in (arguments.chain_file, arguments.netlist):
         if not os.path.isfile(path):
             fail("read", f"missing input {path}")
+    table, faults = read_spares(arguments.spares)
+    for fault in faults:
+        fail("spares", fault)
     if failures:
         print("CHAIN FILE FAIL")
         return 1
@@ -181,6 +186,11 @@ def main():
                                  f"{chain.get('inverters')} inverters, the netlist gives "
                                  f"{(load + 1 + inversions) % 2} with {inverters + inversions}")
 
+    exempted, faults = exempt(table, {plain(name): cell for name, (cell, _) in cells.items()},
+                              {name: numbers[0] for name, numbers in seen.items()})
+    for fault in faults:
+        fail("spares", fault)
+    flops_in_netlist = {name for name in flops_in_netlist if plain(name) not in exempted}
     twice = sorted(name for name, numbers in seen.items() if len(numbers) > 1)
     missing = sorted(name for name in flops_in_netlist if name.lstrip("\\") not in seen)
     if twice:
@@ -194,6 +204,8 @@ def main():
           f"longest {max(lengths, default=0)}, {len(seen)} flops listed")
     print(f"netlist: {len(flops_in_netlist)} scan flops, {len(missing)} in no chain, {len(twice)} in two; "
           f"controls " + ", ".join(f"{port} {values}" for port, values in sorted(parsed["controls"].items())))
+    if arguments.spares is not None:
+        print(summary(table, exempted))
     for kind, count in failures.items():
         if count > SHOWN:
             print(f"FAIL {kind}: {count - SHOWN} more")
