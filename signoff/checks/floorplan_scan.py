@@ -5,6 +5,10 @@ import glob
 import os
 import re
 import sys
+from collections import Counter
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from spare_table import FLAVOR, NAME, exempt, read_spares, summary  # noqa: E402
 
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
@@ -21,6 +25,19 @@ SITE_WIDTH = 0.054
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF)")
 WEST_PORTS = ("apb_", "tdr_", "scan_", "test_mode")
+
+# Spare groups
+SPARE_GROUPS = 56
+SPARE_MIX = {"SDFHx1": 2, "NAND2x1": 2, "NOR2x1": 2, "INVx1": 2, "BUFx2": 2, "AO21x1": 1, "AOI22x1": 1,
+             "OAI21x1": 1, "XOR2x1": 1, "TIEHIx1": 1, "TIELOx1": 1}
+SPARE_TIES = {"TIELOx1": ("L", "low"), "TIEHIx1": ("H", "high")}
+SPARE_REACH = 25.0
+RAILS = ("VDD", "VSS")
+# The table keeps the database's orientation names, the DEF its own
+ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS",
+                "MXR90": "FW"}
+FLOPS = ("SDFH", "DFF")
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 failures = []
 
@@ -69,6 +86,26 @@ def lef_sizes(folder):
     return sizes
 
 
+def lef_pins(folder):
+    """Direction and use of every pin of every master."""
+    pins = {}
+    for path in glob.glob(os.path.join(folder, "*.lef")):
+        master = pin = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                master = words[1]
+                pins[master] = {}
+            elif words[:1] == ["PIN"] and master:
+                pin = words[1]
+                pins[master][pin] = {"direction": "", "use": "SIGNAL"}
+            elif words[:1] in (["DIRECTION"], ["USE"]) and pin:
+                pins[master][pin][words[0].lower()] = words[1]
+            elif words[:2] == ["END", pin]:
+                pin = None
+    return pins
+
+
 class Def:
     """Die, rows, components, pins and net connections of a DEF file."""
 
@@ -77,6 +114,7 @@ class Def:
         self.pins = {}
         self.directions = {}
         self.nets = {}
+        self.special = {}
         self.rows = []
         text = open(path).read().replace("\\", "")
         self.dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -111,6 +149,12 @@ class Def:
             name = re.match(r"\s*- (\S+)", entry)
             if name:
                 self.nets[name.group(1)] = re.findall(r"\( (\S+) (\S+) \)", entry)
+        section = self.section(text, "SPECIALNETS")
+        for entry in section.split(";"):
+            name = re.match(r"\s*- (\S+)", entry)
+            if name:
+                self.special[name.group(1)] = [pin for pin in re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])
+                                               if pin[0] not in ("*", "PIN")]
 
     @staticmethod
     def section(text, name):
@@ -262,7 +306,7 @@ def check_pins(design, boxes, settings):
     print(f"pins: {len(design.pins)} on their edges")
 
 
-def check_chains(design, settings, sync_path):
+def check_chains(design, settings, sync_path, table):
     driver = {}
     loads = {}
     for net, pins in design.nets.items():
@@ -321,6 +365,7 @@ def check_chains(design, settings, sync_path):
             planned[int(chain)] = clock
 
     seen = set()
+    chain_of = {}
     chain_count = 0
     for port in sorted(design.pins, key=lambda name: int(re.sub(r"\D", "", name) or 0)):
         if not port.startswith("scan_out["):
@@ -337,6 +382,7 @@ def check_chains(design, settings, sync_path):
                 break
             members.append(at[0])
             seen.add(at[0])
+            chain_of[at[0]] = chain
             if at[0] in sync_flops:
                 break
             at = source(at[0], "SI")
@@ -356,11 +402,153 @@ def check_chains(design, settings, sync_path):
         print(f"chain {chain}: {len(members)} flops on {sorted(clocks)}")
     if chain_count != CHAINS:
         fail(f"chains: {chain_count}, planned {CHAINS}")
-    left_out = [flop for flop in flops if flop not in seen]
+    exempted, faults = exempt(table, {name: master for name, (master, _) in design.components.items()}, chain_of)
+    for fault in faults:
+        fail(f"spares: {fault}")
+    if table:
+        print(summary(table, exempted))
+    left_out = [flop for flop in flops if flop not in seen and flop not in exempted]
     if left_out:
         fail(f"chains: {len(left_out)} scan flops in no chain, such as {left_out[0]}")
     if not first_stages:
         fail("chains: no synchronizer first stage found to hold the chains against")
+
+
+def check_spares(design, table, sizes, pins):
+    spares = {name: master for name, (master, _) in design.components.items() if name.startswith("spare_")}
+    groups = {}
+    for name in spares:
+        found = NAME.fullmatch(name)
+        if found:
+            groups.setdefault(found.group(1), []).append(name)
+        else:
+            fail(f"spares: {name} is not named spare_GROUP_CELL_INDEX")
+
+    # The table against the placed database
+    moved = []
+    for name, row in sorted(table.items()):
+        if name not in design.components:
+            continue
+        _, location = design.components[name]
+        x, y, orientation = location or (None, None, None)
+        if location is None or abs(x - float(row["x_um"])) > 1e-3 or abs(y - float(row["y_um"])) > 1e-3 \
+                or orientation != ORIENTATIONS.get(row["orient"]):
+            moved.append(name)
+    if moved:
+        fail(f"spares: {len(moved)} placed elsewhere than the spare table has them, such as {moved[0]}")
+
+    # Group count and mix
+    if len(groups) != SPARE_GROUPS:
+        fail(f"spares: {len(groups)} groups, planned {SPARE_GROUPS}")
+    for group, names in sorted(groups.items()):
+        planned = {f"spare_{group}_{cell}_{index}": cell for cell, count in SPARE_MIX.items() for index in range(count)}
+        faults = [f"{name} is {spares[name]}" for name in sorted(names)
+                  if name in planned and spares[name] != planned[name] + FLAVOR]
+        faults += [f"{name} extra" for name in sorted(set(names) - set(planned))]
+        faults += [f"{name} missing" for name in sorted(set(planned) - set(names))]
+        if faults:
+            found = Counter(spares[name].replace(FLAVOR, "") for name in names)
+            mix = ", ".join(f"{count} {cell}" for cell, count in sorted(found.items()))
+            fail(f"spares: group {group} holds {mix}, not the planned mix; " + "; ".join(faults))
+
+    # Ties: every input on its own group's tie nets, each net driven by its
+    # group's tie cell, every other output open
+    net_of = {}
+    for nets in (design.nets, design.special):
+        for net, members in nets.items():
+            for member in members:
+                net_of[member] = net
+    drivers = {}
+    for net, members in design.nets.items():
+        for instance, pin in members:
+            master = design.components.get(instance, ("", None))[0]
+            if pins.get(master, {}).get(pin, {}).get("direction") == "OUTPUT":
+                drivers.setdefault(net, []).append((instance, pin))
+    ties = {}
+    for group, names in sorted(groups.items()):
+        own = {f"spare_{group}_low", f"spare_{group}_high"}
+        for name in sorted(names):
+            master = spares[name]
+            cell = master.replace(FLAVOR, "")
+            if master not in pins:
+                fail(f"spares: {name} is {master}, which no LEF describes")
+                continue
+            for pin, facts in sorted(pins[master].items()):
+                if facts["use"] in ("POWER", "GROUND"):
+                    continue
+                net = net_of.get((name, pin))
+                if facts["direction"] == "OUTPUT":
+                    if cell in SPARE_TIES and pin == SPARE_TIES[cell][0]:
+                        wanted = f"spare_{group}_{SPARE_TIES[cell][1]}"
+                        if net != wanted:
+                            fail(f"spares: group {group}: {name} {pin} on {net or 'no net'}, not on {wanted}")
+                    elif net is not None:
+                        ties.setdefault((group, "outputs", f"on the net {net}"), []).append(f"{name} {pin}")
+                    continue
+                if net in own:
+                    continue
+                if net is None:
+                    kind = "on no net"
+                elif net in RAILS or net in design.special:
+                    kind = f"on the rail {net}"
+                elif re.fullmatch(r"spare_\d\d_(low|high)", net):
+                    kind = f"on another group's tie net {net}"
+                elif any(design.components.get(driver, ("", None))[0].startswith(("TIEHI", "TIELO"))
+                         for driver, _ in drivers.get(net, [])):
+                    kind = f"on the constant {net}"
+                else:
+                    kind = f"on the net {net}"
+                ties.setdefault((group, "inputs", kind), []).append(f"{name} {pin}")
+        for level, (cell, pin) in (("low", ("TIELOx1", "L")), ("high", ("TIEHIx1", "H"))):
+            net = f"spare_{group}_{level}"
+            wanted = [(f"spare_{group}_{cell}_0", pin)]
+            if net not in design.nets:
+                fail(f"spares: group {group} has no tie net {net}")
+                continue
+            if drivers.get(net, []) != wanted:
+                driven = ", ".join(" ".join(driver) for driver in drivers.get(net, [])) or "nothing"
+                fail(f"spares: group {group}: {net} is driven by {driven}, not by {' '.join(wanted[0])} alone")
+            strangers = [f"{instance} {member}" for instance, member in design.nets[net]
+                         if not instance.startswith(f"spare_{group}_")]
+            if strangers:
+                fail(f"spares: group {group}: {net} reaches {strangers[0]} outside the group"
+                     + (f", and {len(strangers) - 1} more pins" if len(strangers) > 1 else ""))
+    for (group, kind, where), items in sorted(ties.items()):
+        if len(items) == 1:
+            fail(f"spares: group {group}: {items[0]} {where}")
+        else:
+            fail(f"spares: group {group}: {len(items)} {kind} {where}, such as {items[0]}")
+
+    # Reach from every design flop to the nearest group centre (Manhattan)
+    centres = []
+    for group, names in sorted(groups.items()):
+        boxes = []
+        for name in names:
+            _, location = design.components[name]
+            if location and spares[name] in sizes:
+                width, height = sizes[spares[name]]
+                boxes.append((location[0], location[1], location[0] + width, location[1] + height))
+        if boxes:
+            centres.append(((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                            (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2))
+    farthest = (0.0, None)
+    flops = 0
+    for name, (master, location) in design.components.items():
+        if name in spares or not master.startswith(FLOPS) or not location:
+            continue
+        flops += 1
+        width, height = sizes[master]
+        x, y = location[0] + width / 2, location[1] + height / 2
+        reach = min((abs(x - cx) + abs(y - cy) for cx, cy in centres), default=float("inf"))
+        farthest = max(farthest, (reach, name), key=lambda item: item[0])
+    if farthest[0] > SPARE_REACH:
+        fail(f"spares: design flop {farthest[1]} lies {farthest[0]:.1f} um from the nearest group centre, "
+             f"planned at most {SPARE_REACH}")
+    cells = sum(1 for master, _ in design.components.values()
+                if not master.startswith(PHYSICAL) and not master.startswith("fakeregfile_"))
+    print(f"spares: {len(groups)} groups, {len(spares)} cells ({100 * len(spares) / max(cells, 1):.1f}% of "
+          f"{cells:,} placed standard cells), mix and ties checked; of {flops:,} design flops the farthest "
+          f"lies {farthest[0]:.1f} um from a group centre ({farthest[1]})")
 
 
 def main():
@@ -372,6 +560,7 @@ def main():
     parser.add_argument("--placed", default="2_3_detail_place")
     parser.add_argument("--legal", action="store_true",
                         help="the placement is legalized, so every cell is held to the keep-outs too")
+    parser.add_argument("--spares", help="spare table of the spare stage, for a placed stage from there on")
     arguments = parser.parse_args()
 
     settings = tcl_settings("flow/settings.tcl")
@@ -382,12 +571,19 @@ def main():
     if not sizes:
         fail(f"no LEF found under {platform}")
         return 1
+    table, faults = read_spares(arguments.spares)
+    for fault in faults:
+        fail(fault)
     check_settings(settings)
     check_outline(Def(os.path.join(arguments.build, arguments.floorplan + ".def")), sizes, settings)
     placed = Def(os.path.join(arguments.build, arguments.placed + ".def"))
     boxes = check_macros(placed, sizes, settings, arguments.legal)
     check_pins(placed, boxes, settings)
-    check_chains(placed, settings, os.path.join(arguments.build, "synth", "synchronizers.txt"))
+    check_chains(placed, settings, os.path.join(arguments.build, "synth", "synchronizers.txt"), table)
+    if table:
+        check_spares(placed, table, sizes, lef_pins(os.path.join(platform, "lef")))
+    elif arguments.spares is not None and not faults:
+        print(f"spares: {arguments.spares} lists none, so no spare plan is held")
     print("FLOORPLAN AND SCAN " + ("FAIL" if failures else "PASS"))
     return 1 if failures else 0
 
