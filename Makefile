@@ -10,6 +10,17 @@ include releases/releases.mk
 PLACED ?= 2_3_detail_place
 LEGAL = $(if $(filter 2_3_%,$(PLACED)),--legal)
 
+# The spare table of the spare stage holds for that stage's database and every
+# later one. spares_at STAGE gives it for the checks of a stage, and nothing
+# for an earlier one (CI's scan stitch), which has no spares.
+SPARES = $(BUILD)/spares.csv
+spares_at = $(if $(filter 1_% 2_1_% 2_2_scan_stitch,$(1)),,$(SPARES))
+spare_option = $(if $(1),--spares $(1))
+# Bad cases of the scan checks are edited copies of a netlist, a DEF or the
+# table. The spare table's bad case leaves out this spare flop.
+SPARE_CASE = python3 tests/cases/spare_cases.py
+SPARE_LEFT_OUT := spare_07_SDFHx1_1
+
 -include tools/checks.mk
 -include tools/power.mk
 
@@ -169,17 +180,61 @@ early: stage-$(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(PLACED).def --out build/flow/early -j $(THREADS)
 
 # Floorplan and scan targets of the placed database and the flow settings
+PLACED_SPARES = $(call spares_at,$(PLACED))
 check-floorplan: stage-$(PLACED)
-	python3 signoff/checks/floorplan_scan.py --build $(BUILD) --placed $(PLACED) $(LEGAL)
+	python3 signoff/checks/floorplan_scan.py --build $(BUILD) --placed $(PLACED) $(LEGAL) $(call spare_option,$(PLACED_SPARES))
 
-# The checker must refuse settings that break the plan
+# The checker must refuse settings that break the plan, and placed copies
+# (tests/cases/spare_cases.py): one design flop cut out of chain 5, and from
+# the spare stage on a spare table without one spare flop, one group's ties on
+# the rails with another group's XOR of another master, and three groups
+# taken out, which leaves flops too far from the others
+FLOORPLAN_CASES = $(LOGS)/floorplan_cases
+FLOORPLAN_STAGE = 1_1_floorplan
+SPARE_RAIL_GROUP := 07
+SPARE_OTHER_MASTER := spare_12_XOR2x1_0=XNOR2x1_ASAP7_75t_R
+SPARE_REMOVED_GROUPS := 00,01,02
+FLOORPLAN_EXPECT_cut := scan flops in no chain
+FLOORPLAN_EXPECT_left_out := $(SPARE_LEFT_OUT) is in the netlist but not in the spare table
+FLOORPLAN_EXPECT_rails := group $(SPARE_RAIL_GROUP): 16 inputs on the rail VSS|not the planned mix
+FLOORPLAN_EXPECT_removed := groups, planned|from the nearest group centre, planned at most
+
+# floorplan_case NAME, DEF, TABLE: the check must fail on DEF as the placed
+# stage with TABLE, and for every reason FLOORPLAN_EXPECT_NAME gives (| apart)
+define floorplan_case
+mkdir -p $(FLOORPLAN_CASES)/$(1); \
+ln -sfn $(CURDIR)/$(BUILD)/$(FLOORPLAN_STAGE).def $(FLOORPLAN_CASES)/$(1)/$(FLOORPLAN_STAGE).def; \
+ln -sfn $(CURDIR)/$(BUILD)/synth $(FLOORPLAN_CASES)/$(1)/synth; \
+ln -sfn $(abspath $(2)) $(FLOORPLAN_CASES)/$(1)/$(PLACED).def; \
+if python3 signoff/checks/floorplan_scan.py --build $(FLOORPLAN_CASES)/$(1) --placed $(PLACED) $(LEGAL) \
+	$(call spare_option,$(3)) > $(FLOORPLAN_CASES)/$(1).txt 2>&1; then echo "floorplan check passed the $(1) case"; exit 1; fi; \
+echo '$(FLOORPLAN_EXPECT_$(1))' | tr '|' '\n' | while read -r expected; do \
+	grep -qF "$$expected" $(FLOORPLAN_CASES)/$(1).txt || { echo "floorplan check: no fault '$$expected' in the $(1) case"; exit 1; }; \
+done || { grep '^FAIL' $(FLOORPLAN_CASES)/$(1).txt; exit 1; }; \
+grep '^FAIL' $(FLOORPLAN_CASES)/$(1).txt | sed 's/$$/ ($(1) case, as expected)/'
+endef
+
 check-cases: stage-$(PLACED)
-	@if python3 signoff/checks/floorplan_scan.py --build $(BUILD) --placed $(PLACED) \
+	@if python3 signoff/checks/floorplan_scan.py --build $(BUILD) --placed $(PLACED) $(call spare_option,$(PLACED_SPARES)) \
 		--settings tests/cases/floorplan_bad_settings.tcl > $(LOGS)/check_cases.log 2>&1; then \
 		echo "floorplan check passed settings that break the plan"; exit 1; \
 	else \
 		grep -c "^FAIL" $(LOGS)/check_cases.log | sed 's/$$/ faults found in the bad settings, as expected/'; \
 	fi
+	@rm -rf $(FLOORPLAN_CASES) && mkdir -p $(FLOORPLAN_CASES)
+	@$(SPARE_CASE) cut-def $(BUILD)/$(PLACED).def $(FLOORPLAN_CASES)/cut.def
+	@$(call floorplan_case,cut,$(FLOORPLAN_CASES)/cut.def,$(PLACED_SPARES))
+ifeq ($(PLACED_SPARES),)
+	@echo "spare cases of the floorplan check skipped: no spare table given for $(PLACED)"
+else
+	@$(SPARE_CASE) drop-row $(PLACED_SPARES) $(FLOORPLAN_CASES)/left_out.csv --name $(SPARE_LEFT_OUT)
+	@$(call floorplan_case,left_out,$(BUILD)/$(PLACED).def,$(FLOORPLAN_CASES)/left_out.csv)
+	@$(SPARE_CASE) rail-ties $(BUILD)/$(PLACED).def $(FLOORPLAN_CASES)/rails.def --group $(SPARE_RAIL_GROUP) \
+		--master $(SPARE_OTHER_MASTER)
+	@$(call floorplan_case,rails,$(FLOORPLAN_CASES)/rails.def,$(PLACED_SPARES))
+	@$(SPARE_CASE) remove-groups $(BUILD)/$(PLACED).def $(FLOORPLAN_CASES)/removed.def --groups $(SPARE_REMOVED_GROUPS)
+	@$(call floorplan_case,removed,$(FLOORPLAN_CASES)/removed.def,$(PLACED_SPARES))
+endif
 
 equivalence: equivalence-run
 

@@ -176,7 +176,9 @@ After the layout
        the final netlist in ``make signoff``; on release 1.0's placed netlist
        in CI, where the macro part must fail (release 1.0 clocks the macros
        in shift). Bad cases: chain 5 cut, one macro clock gate's test enable
-       wired back to ``scan_en``, and one macro write enable tied high
+       wired back to ``scan_en``, and one macro write enable tied high. The
+       chain walk before it must also refuse a design flop cut out of chain
+       5 and, from the spare stage on, a spare table without one spare flop
    * - four-state reset check
      - a short simulation in the simulator's four-state mode from an unknown
        start, in which no control output (mesh ready bits,
@@ -196,11 +198,20 @@ After the layout
        against the sign-off's slack, the Liberty models on a top with a
        neighbour register at every port, the abstract against the pin plan,
        the GDS labels and the netlist, and the chain file against a walk of
-       the netlist
+       the netlist. The chain file's writer must refuse a netlist with a
+       design flop cut out of chain 5, its read-back a file that leaves one
+       flop out, and both a spare table without one spare flop
    * - floorplan and scan targets
      - utilization, keep-outs, pin sides, macro orientation, chains, SLVT
        share and routing layers of the placed design against the
-       specification
+       specification, and from the spare stage on the spare groups against
+       their plan: their count and mix, every input on its own group's tie
+       nets with every other output open, and the reach from each design
+       flop to the nearest group's centre.
+       Bad cases: settings that break the plan, a design flop cut out of
+       chain 5, a spare table without one spare flop, one group's ties on the
+       rails with another group's XOR of another master, and three groups
+       taken out
    * - power split and idle power
      - the workload and idle power of the final netlist by unit, clock class
        and macro. The split reads only the final DEF recorded for its
@@ -210,8 +221,16 @@ After the layout
        Bad cases: a cut-short power report, a DEF with one cell moved, a
        release with no DEF recorded, a register gate named as a macro gate,
        a flop clocked through an AND gate and release 2.0.1 against
-       13.0 mW idle, each refused, and a register gate whose flops have lost
-       the enable from their names, which must be found
+       13.0 mW idle, a spare table whose spares the netlist lacks and a
+       spare flop that no table lists, each refused, and a register gate
+       whose flops have lost the enable from their names, which must be found
+
+Every scan check counts the scan flops of the netlist and requires each in
+exactly one chain, except the spare flops of the spare table (``spares.csv``
+of the build, written at the spare stage). A spare that the table does not
+list, a row whose instance is missing and a listed spare found in a chain
+all fail. The checks of a stage before the spare stage, and of a release
+without spares, take no table and so exempt nothing.
 
 Coverage and mutants
 --------------------

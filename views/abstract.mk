@@ -39,9 +39,9 @@ grep -qF '$(ABSTRACT_EXPECT_$(1))' $(ABSTRACT_DIR)/cases/$(1).txt || \
 grep '^FAIL' $(ABSTRACT_DIR)/cases/$(1).txt | sed 's/$$/ ($(1) case, as expected)/'
 endef
 
-.PHONY: views-abstract views-abstract-check views-chains
+.PHONY: views-abstract views-abstract-check views-chains views-chains-cases
 VIEWS_TARGETS += views-abstract
-views-abstract: views-abstract-check views-chains
+views-abstract: views-abstract-check views-chains views-chains-cases
 
 views-abstract-check: $(VIEWS_DEPS)
 	@mkdir -p $(ABSTRACT_DIR)/cases
@@ -62,16 +62,20 @@ views-abstract-check: $(VIEWS_DEPS)
 # The chain file, its read-back, and the broken netlist of the scan check,
 # on which both the writer and the read-back must fail. CHAIN_MACROS_IDLE
 # states in the file that the macros are idle in test mode, which the scan
-# check of the same netlist requires.
+# check of the same netlist requires. The final netlist holds the spares of
+# the build's spare table; CHAIN_SPARES= empties it for a final folder of a
+# release without spares.
 CHAIN_MACROS_IDLE ?= 1
+CHAIN_SPARES ?= $(SPARES)
+CHAIN_SPARE_OPTION = $(call spare_option,$(CHAIN_SPARES))
 views-chains: $(VIEWS_DEPS)
 	@mkdir -p $(ABSTRACT_DIR)/broken
 	@rm -f $(ABSTRACT_CHAINS); start=$$(date +%s); \
-	python3 views/write_chains.py --netlist $(VIEWS_FINAL)/lahr_orb.v \
+	python3 views/write_chains.py --netlist $(VIEWS_FINAL)/lahr_orb.v $(CHAIN_SPARE_OPTION) \
 		$(if $(ABSTRACT_STITCH_LOG),--stitch-log $(ABSTRACT_STITCH_LOG)) $(if $(CHAIN_MACROS_IDLE),--macros-idle) --out $(ABSTRACT_CHAINS) \
 		> $(ABSTRACT_DIR)/write_chains.txt 2>&1; code=$$?; \
 	cat $(ABSTRACT_DIR)/write_chains.txt; \
-	python3 signoff/checks/chain_file.py $(ABSTRACT_CHAINS) $(VIEWS_FINAL)/lahr_orb.v \
+	python3 signoff/checks/chain_file.py $(ABSTRACT_CHAINS) $(VIEWS_FINAL)/lahr_orb.v $(CHAIN_SPARE_OPTION) \
 		> $(ABSTRACT_DIR)/chain_file.txt 2>&1; check=$$?; \
 	cat $(ABSTRACT_DIR)/chain_file.txt; \
 	echo "chain file: writer exit $$code, read-back exit $$check, $$(( $$(date +%s) - start )) s"; \
@@ -80,10 +84,47 @@ views-chains: $(VIEWS_DEPS)
 	sed "$(SCAN_BROKEN_EDIT)" $(VIEWS_FINAL)/lahr_orb.v > $(ABSTRACT_DIR)/broken/lahr_orb.v; \
 	if cmp -s $(VIEWS_FINAL)/lahr_orb.v $(ABSTRACT_DIR)/broken/lahr_orb.v; then echo "broken chain case: the edit changed nothing"; exit 1; fi; \
 	if python3 views/write_chains.py --netlist $(ABSTRACT_DIR)/broken/lahr_orb.v --out $(ABSTRACT_DIR)/broken/chains.txt \
-		> $(ABSTRACT_DIR)/broken/write_chains.txt 2>&1; then echo "chain writer passed a netlist with chain 5 cut"; exit 1; fi; \
-	if python3 signoff/checks/chain_file.py $(ABSTRACT_CHAINS) $(ABSTRACT_DIR)/broken/lahr_orb.v \
+		$(CHAIN_SPARE_OPTION) > $(ABSTRACT_DIR)/broken/write_chains.txt 2>&1; then \
+		echo "chain writer passed a netlist with chain 5 cut"; exit 1; fi; \
+	if python3 signoff/checks/chain_file.py $(ABSTRACT_CHAINS) $(ABSTRACT_DIR)/broken/lahr_orb.v $(CHAIN_SPARE_OPTION) \
 		> $(ABSTRACT_DIR)/broken/chain_file.txt 2>&1; then echo "chain file check passed a netlist with chain 5 cut"; exit 1; fi; \
 	for output in write_chains chain_file; do grep -q '^FAIL chain 5:' $(ABSTRACT_DIR)/broken/$$output.txt || \
 		{ cat $(ABSTRACT_DIR)/broken/$$output.txt; echo "broken chain case: $$output failed for another reason"; exit 1; }; done; \
 	grep -h '^FAIL' $(ABSTRACT_DIR)/broken/write_chains.txt $(ABSTRACT_DIR)/broken/chain_file.txt | sed 's/$$/ (broken case, as expected)/'; \
 	echo "chain file on the broken netlist: writer and read-back failed as expected, $$(( $$(date +%s) - start )) s"
+
+# The writer on a copy of the final netlist with a design flop cut out of
+# chain 5, the read-back on a copy of the chain file without flop 3 of chain
+# 5, and both on a spare table without one spare flop: each must fail, and
+# for the reason that CHAIN_EXPECT_CASE gives
+CHAIN_CASES = $(ABSTRACT_DIR)/cases/chains
+CHAIN_WRITER = python3 views/write_chains.py
+CHAIN_READER = python3 signoff/checks/chain_file.py
+CHAIN_EXPECT_cut := scan flops in no chain, such as
+CHAIN_EXPECT_unlisted := scan flops of the netlist in no chain, such as
+CHAIN_EXPECT_left_out := $(SPARE_LEFT_OUT) is in the netlist but not in the spare table
+
+# chain_case NAME, TOOL, COMMAND: TOOL (writer or read-back) must fail in COMMAND
+define chain_case
+if $(3) > $(CHAIN_CASES)/$(1)_$(2).txt 2>&1; then echo "chain $(2) passed the $(1) case"; exit 1; fi; \
+grep -qF '$(CHAIN_EXPECT_$(1))' $(CHAIN_CASES)/$(1)_$(2).txt || \
+	{ cat $(CHAIN_CASES)/$(1)_$(2).txt; echo "chain $(2) failed the $(1) case for another reason"; exit 1; }; \
+grep '^FAIL' $(CHAIN_CASES)/$(1)_$(2).txt | sed 's/$$/ ($(1) case of the $(2), as expected)/'
+endef
+
+views-chains-cases: views-chains
+	@rm -rf $(CHAIN_CASES) && mkdir -p $(CHAIN_CASES)
+	@$(SPARE_CASE) cut-netlist $(VIEWS_FINAL)/lahr_orb.v $(CHAIN_CASES)/cut.v
+	@$(call chain_case,cut,writer,$(CHAIN_WRITER) --netlist $(CHAIN_CASES)/cut.v --out $(CHAIN_CASES)/cut.txt $(CHAIN_SPARE_OPTION))
+	@sed '/^chain 5$$/,/^end chain 5$$/{/^flop 3 /d}' $(ABSTRACT_CHAINS) > $(CHAIN_CASES)/unlisted.txt; \
+	if cmp -s $(ABSTRACT_CHAINS) $(CHAIN_CASES)/unlisted.txt; then echo "unlisted case: the edit changed nothing"; exit 1; fi
+	@$(call chain_case,unlisted,read-back,$(CHAIN_READER) $(CHAIN_CASES)/unlisted.txt $(VIEWS_FINAL)/lahr_orb.v $(CHAIN_SPARE_OPTION))
+ifeq ($(CHAIN_SPARES),)
+	@echo "spare table cases of the chain file skipped: no spare table given"
+else
+	@$(SPARE_CASE) drop-row $(CHAIN_SPARES) $(CHAIN_CASES)/left_out.csv --name $(SPARE_LEFT_OUT)
+	@$(call chain_case,left_out,writer,$(CHAIN_WRITER) --netlist $(VIEWS_FINAL)/lahr_orb.v --out $(CHAIN_CASES)/left_out.txt \
+		--spares $(CHAIN_CASES)/left_out.csv)
+	@$(call chain_case,left_out,read-back,$(CHAIN_READER) $(ABSTRACT_CHAINS) $(VIEWS_FINAL)/lahr_orb.v \
+		--spares $(CHAIN_CASES)/left_out.csv)
+endif
