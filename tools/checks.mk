@@ -26,6 +26,7 @@ SCAN_STAGE ?= $(PLACED)
 SCAN_NETLIST ?= $(BUILD)/$(SCAN_STAGE).v
 SCAN_TARGET ?= stage-$(SCAN_STAGE)
 SCAN_DIR ?= $(CHECK_OUT)/scan
+SCAN_SPARES ?= $(call spares_at,$(SCAN_STAGE))
 SCAN_BROKEN_EDIT := s/(scan_in\[5\])/(1'b0)/
 SCAN_GATE := u_io_payload_3.u_write_clock_gate.u_icg
 SCAN_GATE_EDIT := /\\$(subst .,\.,$(SCAN_GATE)) /,/;/ s/\.SE([^)]*)/.SE(scan_en)/
@@ -51,7 +52,8 @@ endif
 # 80 macro pins watched, idle when no macro pin moved and no macro collided.
 # A release 1.0 run may exit 1, but only on macro collisions and events.
 define scan_shift
-python3 signoff/checks/scan_chains.py $(1)/netlist.v $(SCAN_DIR)/chains.log $(1)/scan_chains.svh > $(1)/chains.txt 2>&1; walk=$$?; \
+python3 signoff/checks/scan_chains.py $(1)/netlist.v $(SCAN_DIR)/chains.log $(1)/scan_chains.svh $(call spare_option,$(SCAN_SPARES)) \
+	> $(1)/chains.txt 2>&1; walk=$$?; \
 python3 signoff/checks/macro_pins.py $(1)/netlist.v $(1)/macro_pins.svh > $(1)/pins.txt 2>&1; pins=$$?; \
 $(CHECK_SIM) --top scan_shift_tb -I $(1) -v $(CHECK_CELLS) $(CHECK_MACROS) $(1)/netlist.v tests/scan_shift_tb.sv $(2) > $(1)/shift.log 2>&1; code=$$?; \
 errors=$$(grep -c '^ERROR' $(1)/shift.log); \
@@ -68,6 +70,8 @@ case "$(SCAN_MACROS_IDLE)/$$chains/$$idle/$$code/$$errors/$$other" in \
 	required/pass/pass/0/0/0 | release-1.0/pass/FAIL/1/*/0) verdict=pass ;; *) verdict=FAIL ;; esac
 endef
 
+# The pattern and its bad cases, then the chain walk alone on a copy with a
+# design flop cut out of chain 5 and on a spare table without one spare flop
 .PHONY: check-scan
 check-scan: $(SCAN_TARGET) $(CHECK_CELLS)
 	@case "$(SCAN_MACROS_IDLE)" in required | release-1.0) ;; \
@@ -98,6 +102,25 @@ check-scan: $(SCAN_TARGET) $(CHECK_CELLS)
 	echo "scan pattern of the copy with scan_in[5] cut: $$verdict, $$passed of 20 chains, $$(( $$(date +%s) - start )) s"; \
 	[ $$chains = FAIL ] && grep -q '^ERROR.*chain 5: FAIL' $(SCAN_DIR)/broken/shift.log \
 		|| { echo "scan check passed a netlist with chain 5 cut"; exit 1; }
+
+	@mkdir -p $(SCAN_DIR)/cut && $(SPARE_CASE) cut-netlist $(SCAN_DIR)/stitched/netlist.v $(SCAN_DIR)/cut/netlist.v
+	@if python3 signoff/checks/scan_chains.py $(SCAN_DIR)/cut/netlist.v $(SCAN_DIR)/chains.log $(SCAN_DIR)/cut/scan_chains.svh \
+		$(call spare_option,$(SCAN_SPARES)) > $(SCAN_DIR)/cut/chains.txt 2>&1; then \
+		echo "chain walk passed a netlist with a design flop cut out of chain 5"; exit 1; fi; \
+	grep -q '^FAIL chains hold .* in no chain' $(SCAN_DIR)/cut/chains.txt || \
+		{ cat $(SCAN_DIR)/cut/chains.txt; echo "cut flop case: the chain walk failed for another reason"; exit 1; }; \
+	grep '^FAIL' $(SCAN_DIR)/cut/chains.txt | sed 's/$$/ (cut flop case, as expected)/'
+ifeq ($(SCAN_SPARES),)
+	@echo "spare table case of the chain walk skipped: no spare table given for $(SCAN_STAGE)"
+else
+	@mkdir -p $(SCAN_DIR)/left_out && $(SPARE_CASE) drop-row $(SCAN_SPARES) $(SCAN_DIR)/left_out/spares.csv --name $(SPARE_LEFT_OUT)
+	@if python3 signoff/checks/scan_chains.py $(SCAN_DIR)/stitched/netlist.v $(SCAN_DIR)/chains.log \
+		$(SCAN_DIR)/left_out/scan_chains.svh --spares $(SCAN_DIR)/left_out/spares.csv > $(SCAN_DIR)/left_out/chains.txt 2>&1; then \
+		echo "chain walk passed a spare table without $(SPARE_LEFT_OUT)"; exit 1; fi; \
+	grep -qF '$(SPARE_LEFT_OUT) is in the netlist but not in the spare table' $(SCAN_DIR)/left_out/chains.txt || \
+		{ cat $(SCAN_DIR)/left_out/chains.txt; echo "spare table case: the chain walk failed for another reason"; exit 1; }; \
+	grep '^FAIL' $(SCAN_DIR)/left_out/chains.txt | sed 's/$$/ (spare table case, as expected)/'
+endif
 
 	@if [ $(SCAN_MACROS_IDLE) = release-1.0 ]; then \
 		echo "clock gate case skipped: in release 1.0 every macro clock gate already takes scan_en"; exit 0; fi; \
