@@ -8,6 +8,8 @@ import subprocess
 import sys
 
 RELEASE = "2.0.1"
+# A release that the split never serves, so it has no DEF checksum
+UNRECORDED = "1.0"
 REGISTER = "u_conflict_table.write_line[5]"
 GATE = "u_conflict_table.g_write_entry[5].u_line_gate.u_icg"
 # The wrappers' own gates carry this name, which the layout flow takes as a macro gate
@@ -141,7 +143,7 @@ root = folder(arguments.out)
 case = database(os.path.join(root, "moved_cell"), definition=(os.path.join(arguments.final, "lahr_orb.def"), moved))
 passed.append(refused("DEF with one cell moved", split(case), f"not release {RELEASE}'s recorded"))
 case = database(os.path.join(root, "unrecorded_release"))
-passed.append(refused("release without a recorded DEF", split(case, "2.1"), "no final DEF checksum recorded"))
+passed.append(refused("release without a recorded DEF", split(case, UNRECORDED), "no final DEF checksum recorded"))
 
 # Register gate outside the wrappers, its flops named without the enable
 case = database(os.path.join(root, "register_gate"), netlist={"gate": GATE})
