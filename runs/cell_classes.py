@@ -3,9 +3,9 @@
 
 Origin goes by the instance names that the flow gives: hold repair (hold*, port_hold*), repair
 buffers (rebuffer*, split*, load_slew*, max_cap*, max_length*, wire*), port buffers (input*,
-output*), clock tree (clkbuf*, clkload*, clknet*, cts*), logic that the layout repair rebuilt (remap*), fill, decap
-and taps, and the rest from synthesis. A hold buffer's path class comes from the net graph: its
-chain of buffers is followed up to the driver and down to the sinks; a top port as driver is an
+output*), clock tree (clkbuf*, clkload*, clknet*, cts*), logic that the layout repair rebuilt (remap*), spare
+cells (spare_*), fill, decap and taps, and the rest from synthesis. A hold buffer's path class comes from the
+net graph: its chain of buffers is followed up to the driver and down to the sinks; a top port as driver is an
 input port path, a port as sink an output port path, a macro pin as sink a path into a macro, a
 macro pin as driver a path out of one, a flop's SI pin a scan chain hop, and the rest register to
 register. Prints a table for a run record."""
@@ -21,6 +21,7 @@ ORIGINS = [
     ("clock tree", re.compile(r"^(clkbuf|clkload|clknet|cts)")),
     ("repair: logic rebuilt", re.compile(r"^remap\d")),
     ("ECO", re.compile(r"^eco_")),
+    ("spare cells", re.compile(r"^spare_\d+_")),
 ]
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
@@ -151,6 +152,8 @@ for run, path in arguments.defs:
 
 rows = ["synthesis", "repair: logic rebuilt", "repair: buffers", "hold repair", "port buffers", "clock tree",
         "ECO", "macros", "fill, decap and taps"]
+if any(origin["spare cells"] for _, origin, _ in results):
+    rows.insert(rows.index("macros"), "spare cells")
 print("origin | " + " | ".join(run for run, _, _ in results))
 for row in rows:
     print(f"{row} | " + " | ".join(f"{origin[row]:,}" for _, origin, _ in results))

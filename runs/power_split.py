@@ -8,12 +8,18 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "signoff", "checks"))
+from spare_table import exempt, read_spares  # noqa: E402
+
 SPEC_MACRO_MW = 2.85
 RUNS = ["workload", "idle"]
 GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"]
 UNITS = ["io ingress", "cache ingress", "conflict table", "credits and arbiter", "APB registers",
          "register segment", "memory test", "macro wrappers", "core reset synchronizer",
          "port buffers", "repair buffers", "hold buffers"]
+# A row of its own where the spare table lists spares; their flops are no
+# design flops and have no clock
+SPARE_UNIT = "spare cells"
 PREFIXES = [("u_io_ingress.", "io ingress"), ("u_cache_ingress.", "cache ingress"),
             ("u_conflict_table.", "conflict table"), ("u_arbiter.", "credits and arbiter"),
             ("u_apb_regs.", "APB registers"), ("u_apb_reset.", "APB registers"), ("u_tdr.", "register segment"),
@@ -153,9 +159,11 @@ def is_output(master, pin):
 
 
 # Classes of instances
-def own_class(name, master, clock_cells):
+def own_class(name, master, clock_cells, spares):
     if PHYSICAL.match(master):
         return "physical"
+    if name in spares:
+        return SPARE_UNIT
     if master.startswith("fakeregfile_"):
         return "macros"
     if master.startswith("ICG") or CLOCK_NAME.match(name) or name in clock_cells:
@@ -262,7 +270,7 @@ def attribute(masters, connections, classes, outputs, gate_units):
     return {name: shares[name] for name in masters if classes.get(name) is None}
 
 
-def clock_tree(masters, connections):
+def clock_tree(masters, connections, spares):
     """Clock port and nearest clock gate of every flop and macro clock pin, traced back from the pin.
 
     A clock may pass buffers, inverters and clock gates and must start at a clock port. Returns the port of
@@ -306,7 +314,7 @@ def clock_tree(masters, connections):
 
     domain, gate_of = {}, {}
     for name, master in masters.items():
-        if FLOP.match(master):
+        if FLOP.match(master) and name not in spares:
             nets = [net for pin, net in connections[name] if pin == "CLK"]
             if not nets:
                 fail(f"flop {name} has no clock net")
@@ -393,6 +401,7 @@ parser.add_argument("--releases", default="runs/final_def_sha256.txt",
 parser.add_argument("--source", required=True, help="the run whose final database is read")
 parser.add_argument("--bench", required=True, help="the commit of the bench")
 parser.add_argument("--signoff", help="the sign-off's report.json of the same database, to compare with")
+parser.add_argument("--spares", help="the spare table of the same build, for a release with spare cells")
 arguments = parser.parse_args()
 
 recorded = recorded_sha256(arguments.releases, arguments.release)
@@ -400,7 +409,14 @@ def_sha = hashlib.sha256(open(need(os.path.join(arguments.final, "lahr_orb.def")
 if def_sha != recorded:
     fail(f"final DEF sha256 {def_sha}, not release {arguments.release}'s recorded {recorded}")
 masters, connections, outputs = read_netlist(os.path.join(arguments.final, "lahr_orb.v"))
-domain, gated, clock_cells, above = clock_tree(masters, connections)
+spare_rows, faults = read_spares(arguments.spares)
+if not faults:
+    _, faults = exempt(spare_rows, masters, {})
+if faults:
+    fail(faults[0])
+spares = set(spare_rows)
+unit_names = UNITS + [SPARE_UNIT] if spares else UNITS
+domain, gated, clock_cells, above = clock_tree(masters, connections, spares)
 gate_class = gate_classes(masters, gated)
 gate_units = {}
 for gate, kind in gate_class.items():
@@ -425,10 +441,10 @@ if cycles["workload"] != cycles["idle"]:
     fail(f"the workload has {cycles['workload']} core cycles and the idle run {cycles['idle']}")
 seconds = {run: data[run]["duty"]["end_ps"] * 1e-12 for run in RUNS}
 
-classes = {name: own_class(name, master, clock_cells) for name, master in masters.items()}
+classes = {name: own_class(name, master, clock_cells, spares) for name, master in masters.items()}
 shares = attribute(masters, connections, classes, outputs, gate_units)
 unattributed = [n for n, s in shares.items() if "unattributed" in s]
-flops = [n for n, m in masters.items() if FLOP.match(m)]
+flops = [n for n, m in masters.items() if FLOP.match(m) and n not in spares]
 
 
 def unit_rows(run):
@@ -449,7 +465,7 @@ def unit_rows(run):
 
 
 units = {run: unit_rows(run) for run in RUNS}
-named_cells = Counter(classes[n] for n in masters if classes[n] in UNITS)
+named_cells = Counter(classes[n] for n in masters if classes[n] in unit_names)
 attributed_cells = Counter()
 for name, parts in shares.items():
     for unit, part in parts.items():
@@ -488,7 +504,7 @@ for run in RUNS:
     rows = []
     body = units[run]
     std_total = [0.0] * 4
-    for unit in UNITS:
+    for unit in unit_names:
         figures = body.get(unit, [0.0] * 4)
         rows.append([unit, f"{named_cells[unit]:,} + {attributed_cells[unit]:,.0f}"] +
                     [mw(figures[i]) for i in range(3)] + [mw(sum(figures[:3]))])

@@ -16,6 +16,8 @@ GATE = "u_conflict_table.g_write_entry[5].u_line_gate.u_icg"
 MISNAMED_GATE = "u_conflict_table.u_line_clock_gate.u_icg"
 # Any ICG of the wrappers, whose figures the inserted gate borrows
 MACRO_GATE = "u_io_header_0.u_read_clock_gate.u_icg"
+SPARE_FLOP = "spare_00_SDFHx1_0"
+SPARE_TIE = "spare_00_TIELOx1_0"
 
 
 def run(command):
@@ -64,6 +66,27 @@ def edit_netlist(source, target, gate=None, logic=False):
         handle.write(head + cell + "endmodule" + tail)
 
 
+def add_spare(source, target):
+    """The final netlist with one spare flop, tied low by its own tie cell."""
+    text = open(source).read().replace(" wire ", " wire spare_00_low;\n wire ", 1)
+    cells = (f" TIELOx1_ASAP7_75t_R {SPARE_TIE} (.L(spare_00_low));\n"
+             f" SDFHx1_ASAP7_75t_R {SPARE_FLOP} (.CLK(spare_00_low),\n    .D(spare_00_low),\n"
+             "    .SE(spare_00_low),\n    .SI(spare_00_low));\n")
+    head, tail = text.rsplit("endmodule", 1)
+    with open(target, "w") as handle:
+        handle.write(head + cells + "endmodule" + tail)
+
+
+def spare_table(path):
+    """A spare table that lists the flop of add_spare and its tie cell."""
+    pins = "CLK=spare_00_low D=spare_00_low SE=spare_00_low SI=spare_00_low"
+    with open(path, "w") as handle:
+        handle.write("name,group,cell,index,master,x_um,y_um,orient,status,pins\n"
+                     f"{SPARE_FLOP},00,SDFHx1,0,SDFHx1_ASAP7_75t_R,0.000,0.000,R0,FIRM,{pins}\n"
+                     f"{SPARE_TIE},00,TIELOx1,0,TIELOx1_ASAP7_75t_R,0.270,0.000,R0,FIRM,L=spare_00_low\n")
+    return path
+
+
 def edit_instances(source, target, gate):
     entries = json.load(open(source))
     borrowed = None
@@ -107,7 +130,7 @@ def split(case, release=RELEASE):
             "--out", os.path.join(case, "tables.rst"), "--release", release]
 
 
-def database(case, netlist=None, definition=None):
+def database(case, netlist=None, definition=None, spare=False):
     final = folder(os.path.join(case, "final"))
     power = folder(os.path.join(case, "power"))
     if definition:
@@ -119,6 +142,8 @@ def database(case, netlist=None, definition=None):
         link(os.path.join(arguments.final, "lahr_orb.def"), os.path.join(final, "lahr_orb.def"))
     if netlist:
         edit_netlist(os.path.join(arguments.final, "lahr_orb.v"), os.path.join(final, "lahr_orb.v"), **netlist)
+    elif spare:
+        add_spare(os.path.join(arguments.final, "lahr_orb.v"), os.path.join(final, "lahr_orb.v"))
     else:
         link(os.path.join(arguments.final, "lahr_orb.v"), os.path.join(final, "lahr_orb.v"))
     link(os.path.join(arguments.power, "liberty_energy.json"), os.path.join(power, "liberty_energy.json"))
@@ -171,6 +196,14 @@ case = database(os.path.join(root, "misnamed_gate"), netlist={"gate": MISNAMED_G
 passed.append(refused("register gate named as a macro gate", split(case), "carries a macro gate's name"))
 case = database(os.path.join(root, "clock_through_logic"), netlist={"logic": True})
 passed.append(refused("flop clocked through logic", split(case), "neither a buffer, an inverter nor a clock gate"))
+
+# Spare cells: a table whose spares the netlist lacks, and a spare flop that
+# no table lists, whose tied clock the trace would refuse as well
+case = database(os.path.join(root, "spare_not_built"))
+table_option = ["--spares", spare_table(os.path.join(case, "spares.csv"))]
+passed.append(refused("spare table of another netlist", split(case) + table_option, "have no instance in the netlist"))
+case = database(os.path.join(root, "spare_not_listed"), spare=True)
+passed.append(refused("spare flop without a table", split(case), "not in the spare table"))
 
 # Idle power above the limit
 passed.append(refused("idle above the limit", ["python3", "runs/idle_power.py", "--tables", arguments.tables,
