@@ -22,6 +22,9 @@ POWER_THREADS ?= 4
 POWER_SIM_LIMIT ?= 900
 POWER_TABLES ?= runs/r14_power_tables.rst
 POWER_REGISTERS ?= $(POWER_FINAL)/../synth/registers.txt
+# The spare table of the same build, where its release has spare cells
+POWER_SPARES ?= $(wildcard $(POWER_FINAL)/../spares.csv)
+POWER_SPARE_OPTION = $(if $(POWER_SPARES),--spares $(POWER_SPARES))
 
 $(POWER_BENCH)/.exported:
 	@rm -rf $(POWER_BENCH) && mkdir -p $(POWER_BENCH)
@@ -91,7 +94,7 @@ power-tables:
 	wait $$workload && wait $$idle
 	python3 runs/power_split.py --final $(POWER_FINAL) --power $(POWER_OUT) --run $(POWER_RUN) \
 		--release $(POWER_RELEASE) --source $(POWER_SOURCE) --bench $$(cat $(POWER_BENCH)/.exported) \
-		--signoff $(POWER_SIGNOFF) --out $(POWER_TABLES)
+		--signoff $(POWER_SIGNOFF) $(POWER_SPARE_OPTION) --out $(POWER_TABLES)
 	@rm -rf $(POWER_OUT)/case && mkdir -p $(POWER_OUT)/case/workload $(POWER_OUT)/case/idle; \
 	ln -s $(POWER_OUT)/liberty_energy.json $(POWER_OUT)/case/; \
 	for run in workload idle; do for file in groups.txt instances.json pins.tsv duty.json; do \
@@ -99,7 +102,7 @@ power-tables:
 	rm $(POWER_OUT)/case/workload/instances.json; \
 	head -c 4000000 $(POWER_OUT)/workload/instances.json > $(POWER_OUT)/case/workload/instances.json; \
 	if python3 runs/power_split.py --final $(POWER_FINAL) --power $(POWER_OUT)/case --run case --release $(POWER_RELEASE) \
-		--source case --bench case \
+		--source case --bench case $(POWER_SPARE_OPTION) \
 		--out $(POWER_OUT)/case/tables.rst > $(POWER_OUT)/case/tables.log 2>&1; then \
 		echo "power tables passed a truncated instance report"; exit 1; \
 	else grep -m1 '^FAIL' $(POWER_OUT)/case/tables.log | sed 's/$$/ (truncated report, as expected)/'; fi
