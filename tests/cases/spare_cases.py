@@ -85,7 +85,7 @@ def cut_def(arguments):
     for net, pins in design.nets.items():
         for instance, pin in pins:
             net_of[(instance, pin)] = net
-            if instance == "PIN" and design.directions.get(pin) == "INPUT" or pin in OUTPUT_PINS:
+            if (instance == "PIN" and design.directions.get(pin) == "INPUT") or pin in OUTPUT_PINS:
                 driver[net] = (instance, pin)
     at = driver.get(net_of.get(("PIN", f"scan_out[{arguments.chain}]")))
     path = []
