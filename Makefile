@@ -283,11 +283,12 @@ picture: stage-$(PLACED)
 	convert $(BUILD)/lahr_orb_placed_full.png -resize 960x -colors 32 $(BUILD)/lahr_orb_placed.png
 	@ls -l $(BUILD)/lahr_orb_placed.png
 
-# What CI runs: the flow at 833 ps through global placement and chain
-# stitching, then equivalence, the early sign-off, the floorplan check and the
-# scan pattern with the macros required idle
+# What CI runs: the flow at 833 ps through global placement, chain stitching
+# and the spare groups, then equivalence, the early sign-off, the floorplan
+# check with the spare table and the scan pattern with the macros required
+# idle
 ci-flow:
-	$(MAKE) PLACED=2_2_scan_stitch EQ_STAGE=2_2_scan_stitch check-constraints check-floorplan check-cases check-reset check-scan check-reset-x equivalence early
+	$(MAKE) PLACED=2_2_spares EQ_STAGE=2_2_spares check-constraints check-floorplan check-cases check-spare-table check-reset check-scan check-reset-x equivalence early
 
 # Function checks of every landing: the lock, design.json, every bench run on
 # the RTL, the mutants and coverage; make lock runs the lock check alone

@@ -23,11 +23,12 @@ if {![llength $gated]} { error "$title: [llength $gates] register gates drive no
 # held at 1, so in shift its flops would go untimed there. The scan flops are
 # held in shift at their own scan enable pins instead, and the gates' test
 # enable is left free, so that every timer reads the same paths.
+# The spare flops keep their tied SE pins.
 set missing [unclocked $gated]
 if {$mode eq "shift"} {
     puts "$title: [llength $missing] of [llength $gated] gated flops have no clock edge with scan_en held at 1"
     unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == SE"]
+    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF* && name !~ spare_*" *] -filter "name == SE"]
     set missing [unclocked $gated]
     puts "$title: [llength $missing] with scan_en held at the scan flops alone"
 }

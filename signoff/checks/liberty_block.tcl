@@ -19,9 +19,10 @@ set_propagated_clock [all_clocks]
 # untimed here, while the models time it. In shift scan_en is held at the scan
 # flops' own SE pins instead, which leaves the register gates open, as they
 # are on the tester.
+# The spare flops keep their tied SE pins.
 if {$env(BLOCK_MODE) eq "shift"} {
     unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == SE"]
+    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF* && name !~ spare_*" *] -filter "name == SE"]
 }
 
 # Clock periods, and the registers that the port budgets count from, early

@@ -71,10 +71,11 @@ if {$env(READBACK_SPEF) ne ""} {
     # gate untimed in shift, where the sign-off times it. Where the
     # constraints hold scan_en at 1, it is held at the scan flops' own SE pins
     # instead, which leaves the register gates open, as they are in shift.
+    # The spare flops keep their tied SE pins.
     set scan_enable [get_ports -quiet scan_en]
     if {[llength $scan_enable] && [sta::pin_sim_logic_value [sta::get_port_pin $scan_enable]] eq "1"} {
         unset_case_analysis $scan_enable
-        set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == SE"]
+        set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF* && name !~ spare_*" *] -filter "name == SE"]
         puts "scan_en held at the scan flops' SE pins"
     }
     puts "UNIT [sta::time_ui_sta 1]"
