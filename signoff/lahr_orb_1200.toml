@@ -1,5 +1,6 @@
-# The 1.2 GHz grade (release 2.0.1, and release 2.1 with its clock gates on
-# the registers): clk at 833 ps in func and mbist, the mesh and link budgets
+# The 1.2 GHz grade (release 2.0.1, release 2.1 with its clock gates on the
+# registers, and release 2.2 with spare cells in its base layers): clk at
+# 833 ps in func and mbist, the mesh and link budgets
 # as 40% and 45% of the period, in release 1.1's outline, ports, pins and pin
 # order. The locked limits of the grade, the design of main (release 1.1's
 # change folded in) and the layout of main's flow.
