@@ -15,6 +15,8 @@ release_commit_2.0.1 := 78e18f0d8473650e76e720a938d137d60382865d
 release_target_2.0.1 := gds
 release_commit_2.1 := 48f17fe158240f2f4b6d3150658be49ca3626c61
 release_target_2.1 := gds
+release_commit_2.2 := bfff4f1c491c6737d592c2f680dcf13c348299a2
+release_target_2.2 := gds
 
 # release_rule VERSION
 define release_rule
@@ -31,7 +33,7 @@ release-$(1):
 		|| { echo "release $(1): the rebuilt final DEF is not the released one"; exit 1; }
 	@echo "release $(1): final DEF matches its recorded SHA-256 $$$$(cut -c1-16 releases/release_$(1).sha256)..."
 endef
-$(foreach version,1.0 1.1 2.0.1 2.1,$(eval $(call release_rule,$(version))))
+$(foreach version,1.0 1.1 2.0.1 2.1 2.2,$(eval $(call release_rule,$(version))))
 
 # The start of the grade's frozen check
 RELEASE_1.1_DEF := build/release-1.1/src/build/eco/final/lahr_orb.def
