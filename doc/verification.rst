@@ -372,6 +372,33 @@ lock check passes, and CI's function step runs it with the others. Release
 of 24, coverage and mutants as above, in ``make signoff`` and in the release
 run.
 
+Spare cells
+-----------
+
+Release 2.2's spares change no function, so equivalence, the bench, the
+reset checks and the scan pattern are release 2.1's and run on the netlists
+with the spares in them. What is new is checked in the layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - check
+     - what it does
+   * - spare check after each stage
+     - every stage from detailed placement to fill compares each spare by
+       name with the spare table (master, place, orientation, fixed status
+       and every pin's net) and stops on a spare that moved, was resized,
+       was removed or is not in the table
+   * - spare table
+     - ``make check-spare-table`` compares the build's table with the
+       committed ``releases/spares_2.2.csv``, and refuses a copy without
+       one spare
+   * - floorplan and scan check
+     - the group count, the mix of each group, the ties and the farthest
+       design flop from a group against the specification, with the bad
+       cases listed above
+
 What is not covered
 -------------------
 
@@ -386,6 +413,8 @@ What is not covered
   no data is seen only by the scan pattern check of the netlist.
 * Memory faults other than stuck bits and the one adjacent-line coupling
   fault that the bench plants.
+* Spare cells in use. Release 2.2 only places and ties them; the first
+  change that uses them is release 2.2.1's.
 * Table depths other than the one in the RTL. The bench and the models run
   at one depth each.
 * The neighbours' timing, the chip's clock balance and the chip's share of

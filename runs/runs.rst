@@ -211,3 +211,23 @@ Stages that a run did not reach are marked n/r.
      - 0
      - 42,353
      - 6,811
+   * - `r20 <r20_spare_placement.rst>`_
+     - 75543fe to bfff4f1
+     - release 2.2's placement: 56 spare groups, 896 cells, farthest flop 19.1 um; macro gates timed with the tree's advance at placement
+     - +77.1 / +77.1 (placed, ideal clocks)
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 37,465 (896 spares)
+     - n/r
+   * - `r21 <r21_spare_layout.rst>`_
+     - 8d39e9e to bfff4f1
+     - release 2.2 to GDS on a working build: the tree at -55 ps passed its four checks; 3 router markers mended; sign-off SIGNOFF PASS and every check of make signoff, 93.27 mW, idle 12.62 mW
+     - +51.5 / +51.5 (sign-off, extracted)
+     - 0
+     - +9.2 at FF
+     - none
+     - 0 (3 before the route mend)
+     - 42,599 (896 spares)
+     - 6,938
