@@ -17,19 +17,19 @@ lahr_orb,wire_length_um,384850
 lahr_orb_1200,bench_bist_cycles,1633
 lahr_orb_1200,bench_macro_test_mode_events,0
 lahr_orb_1200,bench_slots_per_cycle,1
-lahr_orb_1200,cell_area_um2,6810.99
+lahr_orb_1200,cell_area_um2,6938.04
 lahr_orb_1200,core_area_um2,20477.6
 lahr_orb_1200,die_area_um2,21255
 lahr_orb_1200,excepted_endpoints,714
 lahr_orb_1200,exceptions,22
-lahr_orb_1200,hold_slack_ns,0.007431
+lahr_orb_1200,hold_slack_ns,0.009209
 lahr_orb_1200,max_delays_ns,0.833
 lahr_orb_1200,period_ns,0.833
-lahr_orb_1200,power_mw,91.6147
-lahr_orb_1200,setup_slack_ns,0.053186
+lahr_orb_1200,power_mw,93.274
+lahr_orb_1200,setup_slack_ns,0.0515
 lahr_orb_1200,synth_cells,29928
 lahr_orb_1200,timed_endpoints,60751
-lahr_orb_1200,wire_length_um,328448
+lahr_orb_1200,wire_length_um,328544
 lahr_orb_eco,bench_bist_cycles,1445
 lahr_orb_eco,bench_macro_test_mode_events,0
 lahr_orb_eco,bench_slots_per_cycle,1
