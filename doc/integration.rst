@@ -1,12 +1,13 @@
 Lahr-ORB integration notes
 ==========================
 
-These notes are those of release 2.1, the 1.2 GHz grade with clock gates on
-the registers that load rarely (run r19), which is the release to
-integrate. Its interface is release 2.0.1's: the same ports, pins,
-registers, budgets and function, cycle for cycle at the ports. Its GDS,
-abstract and timing views are new, and a chip that used release 2.0.1
-swaps them. Release 2.0.1 is release 2.0's layout signed off under the
+These notes are those of release 2.2, the 1.2 GHz grade with clock gates on
+the registers that load rarely and spare cells in its base layers (run
+r22), which is the release to integrate. Its interface is release 2.1's
+and release 2.0.1's: the same ports, pins, registers, budgets and function,
+cycle for cycle at the ports. Its GDS, abstract and timing views are new,
+and a chip that used release 2.1 swaps them. Release 2.1 (run r19) stays
+signed off with its own views. Release 2.0.1 is release 2.0's layout signed off under the
 corrected bench (run r15), with views byte for byte release 2.0's. Where
 releases 1.0 and 1.1 (1.0625 GHz) differ, the section Grades below says
 how.
@@ -384,12 +385,15 @@ strap, from above or by abutment at the edges.
 
 The block holds its own static drop to 3% per rail, measured from its M9
 straps on the workload with each macro's Liberty power plus 2.85 mW. The
-sign-off of release 2.1 (run r19) reads 0.74% (5.2 mV) at 91.6 mW at
-833 ps (release 2.0.1, run r15: 0.87%, 6.1 mV at 101.9 mW; run r07, at
-941 ps: 0.86%, 6.0 mV at 90.2 mW), with the supplies ideal at the straps.
-Idle with the clock running, release 2.1 draws 11.0 mW besides the macros'
-flat 57 mW by the power split of r19 (release 2.0.1: 20.4 mW), since the
-flops behind register gates see no clock edge while their registers hold. That 3% is the block's share of the chip's limit. The drop in the
+sign-off of release 2.2 (run r22) reads 0.74% (5.2 mV) at 93.3 mW at
+833 ps (release 2.1, run r19: 0.74%, 5.2 mV at 91.6 mW; release 2.0.1, run
+r15: 0.87%, 6.1 mV at 101.9 mW; run r07, at 941 ps: 0.86%, 6.0 mV at
+90.2 mW), with the supplies ideal at the straps. Idle with the clock
+running, release 2.2 draws 12.6 mW besides the macros' flat 57 mW by the
+power split of r22 (release 2.1: 11.0 mW, release 2.0.1: 20.4 mW), since
+the flops behind register gates see no clock edge while their registers
+hold. The spares draw leakage alone. That 3% is the block's share of the
+chip's limit. The drop in the
 chip's grid down to the straps adds to it, and the chip must budget its own
 share so that the sum stays within the chip's limit.
 
@@ -451,12 +455,24 @@ keeps +7.4 ps, the least of any release, so a top whose flat timing of the
 block reads hold a few ps worse than the block alone should check release
 2.1's hold flat.
 
+Release 2.2 takes release 2.1's place in the same way, with its frozen
+check and abstract read-back against release 1.1's rebuilt final DEF. It
+adds the spare cells (Spare cells below) and changes nothing at the ports.
+Its timing views are new, since the spares moved the placement a little
+and the tree was built again: the insertion delay of ``clk`` is 247.1 ps at
+SS in the sign-off, the skew 24.4 ps and the port registers' spread 8.2 ps,
+and the macro clock latency asked of the tree is -55 ps at SS. Hold at FF
+inside the block keeps +9.2 ps. The workload draws 93.27 mW and the block
+idles at 12.62 mW besides the macros' flat figure, both up on release 2.1
+by the larger buffers of the new tree.
+
 Release 2.0 (commit bdc768d) is not signed off, because its locked bench
 raced the asynchronous ``apb_clk`` after a core reset; release 2.0.1 has the
-same layout and views and is signed off. Releases 1.0, 1.1, 2.0.1 and 2.1
-are rebuilt from their own commits (``make release-1.0``, ``make
-release-1.1``, ``make release-2.0.1``, ``make release-2.1``), each checked
-against the SHA-256 of its final DEF recorded in ``releases/``.
+same layout and views and is signed off. Releases 1.0, 1.1, 2.0.1, 2.1 and
+2.2 are rebuilt from their own commits (``make release-1.0``, ``make
+release-1.1``, ``make release-2.0.1``, ``make release-2.1``, ``make
+release-2.2``), each checked against the SHA-256 of its final DEF recorded
+in ``releases/``.
 
 Hand-off views
 --------------
@@ -487,6 +503,11 @@ is read back there by a check of its own.
      - ``lahr_orb_scan_chains.txt``
      - ``make views``
      - a walk of the netlist from each ``scan_in``
+   * - spare table (release 2.2 on)
+     - ``releases/spares_2.2.csv``, committed
+     - the spare stage
+     - ``make check-spare-table`` against the build's table; the check
+       after every later stage against the database
    * - block abstract (LEF)
      - ``lahr_orb.lef``
      - ``make views``

@@ -1010,7 +1010,8 @@ one, with a group at the centre of each:
 That gives 896 cells and 107.8 um2, about 2.1% of the placed cells, and
 raises the starting utilization of the frozen outline by 0.005. The
 farthest flop from the centre of its nearest group is 19.1 um (Manhattan)
-against the plan's 25 um. The west end's groups lie within about 18 um of
+at the spare stage and 18.6 um after detailed placement, against the plan's
+25 um. The west end's groups lie within about 18 um of
 the APB and segment pins, because an input that no logic reads, such as
 ``apb_wdata[2]``, has no port buffer, and an ECO that starts to read one
 needs a spare buffer near its pin.

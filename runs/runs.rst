@@ -231,3 +231,13 @@ Stages that a run did not reach are marked n/r.
      - 0 (3 before the route mend)
      - 42,599 (896 spares)
      - 6,938
+   * - `r22 <r22_release_2_2.rst>`_
+     - bfff4f1
+     - release 2.2: make signoff from a clean clone SIGNOFF PASS with the power goal (93.27 mW) and the idle check (12.62 mW) met and every spare check passing, release run SIGNOFF PASS
+     - +51.5 / +51.5 (sign-off, extracted)
+     - 0
+     - +9.2 at FF
+     - none
+     - 0
+     - 42,599 (896 spares)
+     - 6,938

@@ -5,21 +5,54 @@ requests and CXL.cache requests, responses and data from the mesh stop, keeps
 PCIe ordering, holds a cache-line request and an uncached write to the same
 line in age order, and sends everything to the link layer as one 512-bit slot
 per cycle with credits per channel. It is one flat ASAP7 block of about 29,900 standard
-cells after synthesis (about 42,400 placed, with clock, port and hold
-buffers) and 20 two-port register-file macros, with an APB register port, a
+cells after synthesis (about 42,600 placed, with clock, port and hold
+buffers and 896 spare cells) and 20 two-port register-file macros, with an APB register port, a
 March C- memory test started through an IEEE 1149.1 test-data register
-segment, and full scan in 20 chains. Release 2.1, which main now builds,
-is the 1.2 GHz grade with clock gates on the registers that load rarely,
-and runs its core clock at 833 ps; releases 1.0 and 1.1 run it at 1.0625 GHz
+segment, and full scan in 20 chains. Release 2.2, which main now builds,
+is the 1.2 GHz grade with clock gates on the registers that load rarely and
+56 groups of spare cells in its base layers for metal-only changes, and
+runs its core clock at 833 ps; releases 1.0 and 1.1 run it at 1.0625 GHz
 (941 ps) in the same outline and pins.
 
-![Final layout of release 2.1, run r19](doc/images/lahr_orb_1200.png)
+![Final layout of release 2.2, run r22](doc/images/lahr_orb_1200.png)
 
-The picture is the final database of run r19, cells and macros only: the 20
+The picture is the final database of run r22, cells and macros only: the 20
 macros stand in one row of facing pairs across the middle of the 4:1 strip,
 with the mesh ports on the north edge and the link ports on the south edge.
 
-**Release 2.1 is commit 48f17fe, and it is signed off** (run r19,
+![Spare groups of release 2.2, run r22](doc/images/spares_2_2.png)
+
+The second picture marks the 56 spare groups in red over the macros (blue)
+and the design's flops (grey) of r22's detailed placement.
+
+**Release 2.2 is commit bfff4f1, and it is signed off** (run r22,
+`runs/r22_release_2_2.rst`). From a clean clone of that commit, an empty
+`build/` and an empty `HOME`, `make signoff RUN=r22 SIGNOFF_ARGS=--record`
+rebuilt release 1.1 from its own commit, built the grade with its spare
+cells, and the sign-off of `signoff/lahr_orb_1200.toml` ended **SIGNOFF
+PASS** with nothing pending and the power goal of at most 95.0 mW met. The
+project's own checks, the spare checks, the hand-off views with their
+read-backs, the power split and its idle check all passed. The release run,
+`signoff run signoff/lahr_orb_1200.toml --release`, on the same build ended
+**SIGNOFF PASS** with the record compared. The figures below come from r22
+at bfff4f1.
+
+Release 2.2 is release 2.1 with spare cells in its base layers, so that a
+late change of function can be made with new metal and via masks alone
+(Spare cells in the specification). 56 groups of 16 RVT cells, two
+`SDFHx1` and twelve gates with their own two tie cells, 896 cells and
+107.8 um2 in all, stand on an 18 um grid over the bands and the macro
+row's channels, with every design flop within 19 um of a group and groups
+beside the west edge's APB and segment pins. Every spare input is tied
+through its group's tie cells, outputs are open, and the flops' clocks are
+tied low. The table of the spares, `releases/spares_2.2.csv`, is what an ECO
+reads. The RTL, function, ports, pins, outline and scan chains are release
+2.1's. The tree was built again on the new placement, and its larger
+buffers draw 1.56 mW more, so the workload takes 93.27 mW (release 2.1:
+91.61) and the block idles at 12.62 mW besides the macros' flat figure
+(10.96).
+
+**Release 2.1, commit 48f17fe, is signed off** (run r19,
 `runs/r19_release_2_1.rst`). From a clean clone of that commit, an empty
 `build/` and an empty `HOME`, `make signoff RUN=r19 SIGNOFF_ARGS=--record`
 rebuilt release 1.1 from its own commit, built the grade at 833 ps in
@@ -27,10 +60,8 @@ release 1.1's outline and pins, and the sign-off of
 `signoff/lahr_orb_1200.toml` ended **SIGNOFF PASS** with nothing pending,
 the new power goal of at most 95.0 mW among its goals. The project's own
 checks, the hand-off views with their read-backs, the power split and its
-idle check that it runs all passed. The release run,
-`signoff run signoff/lahr_orb_1200.toml --release`, on the same build ended
-**SIGNOFF PASS** with the record compared. The figures below come from r19
-at 48f17fe.
+idle check that it runs all passed, and so did the release run on the same
+build.
 
 272 clock gates, written in the RTL through `orb_clock_gate`, one for each
 register or entry of a register array that loads rarely on an early enable,
@@ -49,7 +80,7 @@ for cycle at the ports. The mesh port registers stay ungated.
 **Release 2.0.1, commit 78e18f0, is signed off** (run r15,
 `runs/r15_release_2_0_1.rst`): release 2.0's layout under the corrected
 bench, SIGNOFF PASS in `make signoff` and the release run. It stays the
-grade for a chip that does not take release 2.1's views. **Release 2.0,
+grade for a chip that takes neither release 2.1's nor release 2.2's views. **Release 2.0,
 commit bdc768d (run r12), is not signed off**, because its locked bench read
 a core-side register a fixed 20 core cycles after reset, a race with the
 asynchronous `apb_clk` that it loses at 833 ps; release 2.0.1 has its
@@ -59,53 +90,61 @@ layout.
 macros held idle in scan test, made as an ECO on release 1.0's routed
 database; SIGNOFF PASS in `make signoff` and the release run. **Release 1.0
 is commit 15af21a** (run r08, `runs/r08_release.rst`). `make release-1.0`,
-`make release-1.1`, `make release-2.0.1` and `make release-2.1` export each
-release's own commit into `build/release-VERSION/src`, build it there with
-that commit's make (8 threads), and check its final DEF against the SHA-256
-recorded in `releases/` (release 1.0 `493e04ba...`, release 1.1
-`2fb93559...`, release 2.0.1 `bdcd4ef1...`, release 2.1 `da97c4b5...`). A
-clone without those commits stops with a plain message.
+`make release-1.1`, `make release-2.0.1`, `make release-2.1` and `make
+release-2.2` export each release's own commit into
+`build/release-VERSION/src`, build it there with that commit's make
+(8 threads), and check its final DEF against the SHA-256 recorded in
+`releases/` (release 1.0 `493e04ba...`, release 1.1 `2fb93559...`, release
+2.0.1 `bdcd4ef1...`, release 2.1 `da97c4b5...`, release 2.2
+`6e89fb8e...`). A clone without those commits stops with a plain message.
 
 ## Targets
 
-Measured by the sign-off on the final routed database of release 2.1 (run
-r19, commit 48f17fe) unless the row says otherwise, against release 2.0.1
-(run r15). Paths into and out of the macros, their power and the drop rest
-on the macros' typical-only views and are estimates.
+Measured by the sign-off on the final routed database of release 2.2 in
+its release run (run r22, commit bfff4f1) unless the row says otherwise,
+against release 2.1 (run r19). Paths into and out of the macros, their
+power and the drop rest on the macros' typical-only views and are
+estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 833 ps at SS, 5% OCV, 28 ps setup uncertainty | setup slack +53.2 ps at SS, +179.4 ps at TT, +242.3 ps at FF (func, mbist); TNS 0; release 2.0.1: +65.2, +192.5, +257.3; path classes in [r17_paths](runs/r17_paths.rst), the same layout | r19 |
-| hold | 8 ps uncertainty, SS and FF | +34.3 ps at SS, +7.4 ps at FF, every mode (release 2.0.1: +37.9, +11.0) | r19 |
-| modes | func, mbist, shift | all three met at SS, TT and FF; shift setup +140.0 ps at SS | r19 |
-| port budgets | mesh 40% and link 45% of the period; APB 5 ns, segment 10 ns | 333.2 and 374.85 ps, written as 0.40 and 0.45 of the core period | r19 |
-| clocks | built trees; macro clocks about 30 ps early at FF; register gate enables at least 20 ps at SS; gated table leaves within 15 ps of the decision registers at SS | clk insertion 263.8 ps at SS, skew 22.0 ps, port skew 12.8 ps, slew 25.0 ps; at the clock-tree stage macro advance 30.4 to 39.3 ps at FF, register gate enables +97.1 ps, table leaves 13.2 ps from the decision registers | r19, r17 |
-| power | at most 95.0 mW on the workload at TT in func, 2.85 mW a macro | 91.61 mW (release 2.0.1: 101.89); 275.7 nJ | r19 |
-| idle power | at most 13.0 mW by the power split, macro adder out | 10.96 mW (release 2.0.1: 20.43) | r19 |
-| same place on the chip | release 1.1's outline, ports, pins, pin order and M9 straps | frozen check 4 of 4 against release 1.1's rebuilt final DEF; the abstract's pin shapes equal release 1.1's | r19 |
-| outline | 4:1, die 21,254 to 21,256 um2, 52% starting utilization at RTL freeze | die 288.36 x 73.71 um (21,255.0 um2), core 286.20 x 71.55 um, frozen; 0.491 at the floorplan (fewer cells in the frozen outline), 0.584 routed | r19 |
-| size | about 50,000 cells (ceiling 100,000) | 29,928 synthesized, 42,353 placed (release 2.0.1: 40,339 and 52,701) | r19 |
-| layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply pins on M9 | r19 |
-| static IR drop | 3% per rail | 0.74% (5.2 mV) at 91.6 mW (release 2.0.1: 0.87%) | r19 |
-| SLVT share | at most 25% of cells | 0%; standard-cell leakage 18.5 uW at TT, 206.5 uW at SS (release 2.0.1: 24.5 and 261.9) | r19 |
-| scan | 20 chains, at most 600 flops, one clock each, full scan with clock gating | 20 chains (tdr_tck 25, apb_clk 48, 18 of clk at 505), a full load, one capture and the unload on the final netlist; every register gate opens on `scan_en` | r19 |
-| macros in scan test | idle while `test_mode` is 1 | 0 clock edges and 0 enable cycles at the 40 clock and 40 enable pins during one pattern | r19 |
-| throughput | at least 0.95 slots per cycle | 1.000 on the workload run at 833 ps | r19 |
-| memory test | 20 macros, March C-, within 40,000 cycles | all 20 pass on the RTL and the final netlist, 1,633 cycles; planted faults fail exactly their macro; [results](doc/bist_results.rst) | r19 |
-| per-macro slack | non-negative on read and write paths in func and mbist | all 120 figures met at SS, least +118.5 ps; [table](doc/macro_slack.rst) | r19 |
-| bench | the locked bench passes | 12 of 12 runs on the RTL and on both netlists | r19 |
-| bench quality | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 100% of 732 lines and 290 branches, 29 of 30 and 17 of 20 mutants | r19 |
-| DRC, LVS, routing | no violation beyond a stock block's | 0 router violations after the route mend; 0 DRC markers beyond stock rules in the windows that the sign-off's deck drew; LVS clean | r19 |
-| sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS: 29 passed, record written; release run SIGNOFF PASS, record compared | r19 |
+| core clock | 833 ps at SS, 5% OCV, 28 ps setup uncertainty | setup slack +51.5 ps at SS, +185.8 ps at TT, +249.6 ps at FF (func, mbist); TNS 0; release 2.1: +53.2, +179.4, +242.3; path classes in [r21_paths](runs/r21_paths.rst), the same layout | r22 |
+| hold | 8 ps uncertainty, SS and FF | +34.8 ps at SS, +9.2 ps at FF, every mode (release 2.1: +34.3, +7.4) | r22 |
+| modes | func, mbist, shift | all three met at SS, TT and FF; shift setup +162.8 ps at SS | r22 |
+| port budgets | mesh 40% and link 45% of the period; APB 5 ns, segment 10 ns | 333.2 and 374.85 ps, written as 0.40 and 0.45 of the core period | r22 |
+| clocks | built trees; macro clocks about 30 ps early at FF; register gate enables at least 20 ps at SS; gated table leaves within 15 ps of the decision registers at SS | clk insertion 247.1 ps at SS, skew 24.4 ps, port skew 8.2 ps, slew 29.8 ps; at the clock-tree stage macro advance 25.5 to 35.9 ps at FF, macro gate enables +123.5 ps, register gate enables +154.5 ps, table leaves 13.2 ps from the decision registers | r22, r21 |
+| power | at most 95.0 mW on the workload at TT in func, 2.85 mW a macro | 93.27 mW (release 2.1: 91.61), of it 6.03 mW in the clock network (4.47); 280.7 nJ | r22 |
+| idle power | at most 13.0 mW by the power split, macro adder out | 12.62 mW (release 2.1: 10.96) | r22 |
+| spare cells | about 60 groups of the plan's mix, about 2% of the cells, every flop within about 25 um of a group, none moved, resized or removed after placement | 56 groups of 16 cells (the specification's count for the bands and channels), 896 cells and 107.8 um2, 2.1% of the placed cells; farthest design flop 18.6 um from a group centre; all 896 as listed after every stage from detailed placement to fill | r22 |
+| same place on the chip | release 1.1's outline, ports, pins, pin order and M9 straps | frozen check 4 of 4 against release 1.1's rebuilt final DEF; the abstract's pin shapes equal release 1.1's | r22 |
+| outline | 4:1, die 21,254 to 21,256 um2, 52% starting utilization at RTL freeze | die 288.36 x 73.71 um (21,255.0 um2), core 286.20 x 71.55 um, frozen; 0.491 at the floorplan (0.496 with the spares), 0.590 routed | r22 |
+| size | about 50,000 cells (ceiling 100,000) | 29,928 synthesized, 42,599 placed of which 896 spares (release 2.1: 29,928 and 42,353) | r22 |
+| layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, supply pins on M9 | r22 |
+| static IR drop | 3% per rail | 0.74% (5.2 mV) at 93.3 mW (release 2.1: 0.74%) | r22 |
+| SLVT share | at most 25% of cells | 0%; standard-cell leakage 19.4 uW at TT, 215.5 uW at SS (release 2.1: 18.5 and 206.5) | r22 |
+| scan | 20 chains, at most 600 flops, one clock each, full scan with clock gating | 20 chains (tdr_tck 25, apb_clk 48, 18 of clk at 505), the 112 spare flops in none, a full load, one capture and the unload on the final netlist; every register gate opens on `scan_en` | r22 |
+| macros in scan test | idle while `test_mode` is 1 | 0 clock edges and 0 enable cycles at the 40 clock and 40 enable pins during one pattern | r22 |
+| throughput | at least 0.95 slots per cycle | 1.000 on the workload run at 833 ps | r22 |
+| memory test | 20 macros, March C-, within 40,000 cycles | all 20 pass on the RTL and the final netlist, 1,633 cycles; planted faults fail exactly their macro; [results](doc/bist_results.rst) | r22 |
+| per-macro slack | non-negative on read and write paths in func and mbist | all 120 figures met at SS, least +99.4 ps; [table](doc/macro_slack.rst) | r22 |
+| bench | the locked bench passes | 12 of 12 runs on the RTL and on both netlists | r22 |
+| bench quality | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 100% of 732 lines and 290 branches; in the release run, by the locked bench alone, 29 of 30 and 17 of 20 mutants; in `make signoff`, with the table walk, 29 of 30 and 18 of 20 | r22 |
+| DRC, LVS, routing | no violation beyond a stock block's | 0 router violations after the route mend; 0 DRC markers beyond stock rules in the 171 of the die's 232 windows drawn by 13 draws of the sign-off's deck (61 unchecked); LVS clean | r22 |
+| sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS: 29 passed, record written; release run SIGNOFF PASS, record compared | r22 |
 
-Closed: release 2.1 is signed off with its power goal and idle check met,
-and release 2.0.1 before it. Open, or not checked: the sign-off's DRC deck
-runs on a sample of the die's windows, and only its own draws of release
-2.1's GDS were made; release 2.1's hold at FF (+7.4 ps) is the smallest of
-any release; the mesh port registers, the arbiter's grant registers and
-the memory test stay ungated, and gating the core clock while the block is
-empty (about 14 mW idle before this release) and holding the macros' bus
-pins are left for a later release. The kit has no antenna rules, every
+Closed: release 2.2 is signed off with its power goal and idle check met,
+and releases 2.1 and 2.0.1 before it. Open, or not checked: the sign-off's
+DRC deck runs on a sample of the die's windows, and 13 of its draws cover
+171 of release 2.2's 232 windows, the other 61 unchecked; release 2.2's tree took larger buffers than
+release 2.1's, which cost 1.66 mW of clock power and leaves the idle figure
+0.38 mW under its limit; the clock-tree stage's check of the gated table
+leaves passed at one macro clock latency of the eight tried on the spare
+placement, so a later change of placement may need that setting chosen
+again; hold at FF (+9.2 ps) is still small; the spares are placed and
+checked but not yet used, which release 2.2.1 will do; the mesh port
+registers, the arbiter's grant registers and the memory test stay ungated,
+and gating the core clock while the block is empty and holding the macros'
+bus pins are left for a later release. The kit has no antenna rules, every
 figure that involves the macros rests on their typical-only views, the scan
 pattern is simulated without delays and its captured values are not
 compared with a model, equivalence is proved with `scan_en` at 0, and three
@@ -127,7 +166,7 @@ when it is missing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (about 8 minutes on 8 threads; 452 s on a clean clone of 7a7f533): the function checks of `signoff/lahr_orb_1200.toml` (lock, design, bench, mutants, coverage), and the flow at 833 ps through placement with its checks (constraints, floorplan and scan targets, reset reach, scan pattern with idle macros, four-state reset, equivalence, the early sign-off) |
+| `make ci` | the test command of CI (about 10 minutes on 8 threads; 633 s on a clean clone of 113922f): the function checks of `signoff/lahr_orb_1200.toml` (lock, design, bench with the table walk, mutants, coverage), and the flow at 833 ps through global placement, the chain stitch and the spare stage with its checks (constraints, floorplan and scan targets with the spares, the spare table, reset reach, scan pattern with idle macros, four-state reset, equivalence, the early sign-off) |
 | `make bench` | every bench run in the four-state simulator and in Verilator |
 | `make lock` | the sign-off's lock check alone |
 | `make power` | the power split of the final database on release 2.0's workload and with the block idle, by unit, clock class and macro, with the reductions it points to (`runs/r14_power_tables.rst`, outside CI, about 8 minutes on 4 threads); `make signoff-power` runs the sign-off's power check alone |
@@ -137,7 +176,8 @@ when it is missing.
 | `make synth`, `make floorplan`, `make place` | synthesis and the layout stages at 833 ps, each redone when its inputs change |
 | `make stage-paths TIMING_STAGE=... RUN=...` | worst paths and path classes of a layout stage in every mode and corner |
 | `make route`, `make gds` | clock trees, repair, routing and fill, with timing reports of every mode at SS and FF; the final GDS |
-| `make release-1.0`, `make release-1.1`, `make release-2.0.1`, `make release-2.1` | a release rebuilt from its own commit in `build/release-VERSION/src`, its final DEF checked against `releases/` (outside CI) |
+| `make release-1.0`, `make release-1.1`, `make release-2.0.1`, `make release-2.1`, `make release-2.2` | a release rebuilt from its own commit in `build/release-VERSION/src`, its final DEF checked against `releases/` (outside CI) |
+| `make check-spare-table`, `make spare-table`, `make spare-map` | the build's spare table against the committed `releases/spares_2.2.csv` (with a bad case), the table written anew, and the picture of the spare groups over a placed stage |
 | `make signoff` | the grade: `make release-1.1` (the frozen start), the grade to GDS, the sign-off of `signoff/lahr_orb_1200.toml` (about an hour), then the project's own checks, the scan pattern of the final netlist, the per-macro slack table, `make views`, and the power split of the final database with its idle check (`POWER_IDLE_LIMIT`, 13.0 mW) |
 | `make views` | the hand-off views (GDS, final netlist and its scan chain file, block abstract, Liberty of each mode at SS and FF, parasitics, standalone constraints of each mode, memory test results), each read back by a check of its own; see the [integration notes](doc/integration.rst) |
 | `make check-clock-tree`, `make gated-hold`, `make register-gate-cases` | the clock-tree stage's four checks (macro advance, macro and register gate enables, gated table leaves) on its database with bad settings that must fail; hold at FF between gated and ungated flops in func, mbist and shift on the final database; placed copies with one register gate's enable early, late or held off, for the placement and tree checks to judge |
