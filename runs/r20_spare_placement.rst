@@ -17,9 +17,9 @@ The spare stage placed 56 groups of 16 cells on the grid:
    spare check at 2_2_spares: 896 spares as listed, none moved, resized or removed
 
 Repair at detailed placement left the 112 tie nets alone, as it should for
-``dont_touch`` nets (``RSZ-9918 112 constant output(s), such as
-spare_00_TIELOx1_0/L, ... were left so``), and the check after the stage
-found every spare where the table puts it.
+``dont_touch`` nets (its warning is in the layout tool's log excerpt under
+``tools/logs``), and the check after the stage found every spare where the
+table puts it.
 
 Macro gate enables at placement
 -------------------------------

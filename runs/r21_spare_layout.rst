@@ -72,8 +72,10 @@ a macro's pins in M5 (``Lef58EolKeepOut`` and ``Lef58SpacingEndOfLine`` at
 
    route mend round 0: 3 markers
    route mend round 1: 0 markers
-   [INFO DRT-9903] check_drc: 0 violations.
    spare check at 5_1_fill: 896 spares as listed, none moved, resized or removed
+
+The router's own check at fill found no violation (log excerpt under
+``tools/logs``).
 
 The flow's own timer read +26.7 ps of setup and +10.0 ps of hold on the
 extracted routes.
