@@ -41,6 +41,7 @@ set gated_names [lmap cell $gated_cells { get_full_name $cell }]
 set ungated_cells {}
 foreach cell [all_registers -cells] {
     if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+    if {[string match spare_* [get_full_name $cell]]} continue
     if {[get_full_name $cell] ni $gated_names} { lappend ungated_cells $cell }
 }
 puts "$title: [llength $gates] register gates, [llength $gated_cells] gated flops, [llength $ungated_cells] ungated"
