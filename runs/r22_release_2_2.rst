@@ -244,8 +244,10 @@ CI
 ``HOME``, ended ``ci: 2 passed, 0 failed`` in 633 s: the function step in
 327 s (with the table walk bench in coverage and mutants) and the flow
 through the spare stage with its checks and bad cases in 305 s. Four
-sign-off DRC draws shared the machine at the time. The commits after
-113922f change only records and documents.
+sign-off DRC draws shared the machine at the time. A second try on a clean
+clone of 1b5dac0, after the records and documents, ended the same in 547 s
+(function 249 s, flow 297 s). The commits after 1b5dac0 change the gated
+hold report's count of ungated flops, which CI does not run, and documents.
 
 What is open
 ------------

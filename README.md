@@ -166,7 +166,7 @@ when it is missing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (about 10 minutes on 8 threads; 633 s on a clean clone of 113922f): the function checks of `signoff/lahr_orb_1200.toml` (lock, design, bench with the table walk, mutants, coverage), and the flow at 833 ps through global placement, the chain stitch and the spare stage with its checks (constraints, floorplan and scan targets with the spares, the spare table, reset reach, scan pattern with idle macros, four-state reset, equivalence, the early sign-off) |
+| `make ci` | the test command of CI (about 9 minutes on 8 threads; 547 s on a clean clone of 1b5dac0): the function checks of `signoff/lahr_orb_1200.toml` (lock, design, bench with the table walk, mutants, coverage), and the flow at 833 ps through global placement, the chain stitch and the spare stage with its checks (constraints, floorplan and scan targets with the spares, the spare table, reset reach, scan pattern with idle macros, four-state reset, equivalence, the early sign-off) |
 | `make bench` | every bench run in the four-state simulator and in Verilator |
 | `make lock` | the sign-off's lock check alone |
 | `make power` | the power split of the final database on release 2.0's workload and with the block idle, by unit, clock class and macro, with the reductions it points to (`runs/r14_power_tables.rst`, outside CI, about 8 minutes on 4 threads); `make signoff-power` runs the sign-off's power check alone |
