@@ -23,6 +23,7 @@ SPARE_LEFT_OUT := spare_07_SDFHx1_1
 
 -include tools/checks.mk
 -include tools/power.mk
+-include tools/eco.mk
 
 .PHONY: synth floorplan place route gds signoff signoff-timing signoff-power views check-macro-slack check-utilization early check-floorplan check-cases check-reset equivalence picture drop ci-flow
 
@@ -150,6 +151,28 @@ signoff: release-1.1 gds
 	$(MAKE) power POWER_RELEASE=$(SIGNOFF_RELEASE) POWER_RUN="$(RUN)" POWER_SOURCE="$(RUN)" POWER_BENCH_COMMIT=HEAD \
 		POWER_SIGNOFF=$(SIGNOFF_OUT)/report.json POWER_TABLES=$(SIGNOFF_POWER_TABLES)
 	$(MAKE) check-idle-power POWER_RELEASE=$(SIGNOFF_RELEASE) POWER_TABLES=$(SIGNOFF_POWER_TABLES)
+	$(MAKE) signoff-eco RUN="$(RUN)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
+
+# Sign-off of release 2.2.1, the ECO on release 2.2's routed database: the
+# ECO's configuration, then the same project checks, views and power split in
+# a second make whose build folder is the ECO's
+ECO_CONFIG := signoff/lahr_orb_1200_eco.toml
+ECO_SIGNOFF_OUT := build/signoff/lahr_orb_1200_eco
+ECO_POWER_TABLES ?= build/eco/power/tables.rst
+ECO_MAKE = $(MAKE) BUILD=build/eco DESIGN_JSON=build/eco/src/design.json FINAL_STAGE=eco-built \
+	VIEWS_DEPS="eco-built view-abstract" VIEWS_SIGNOFF=$(ECO_SIGNOFF_OUT) VIEWS_BUILD=build/eco/views \
+	BENCH_OUT=build/eco/bench CHECK_OUT=build/eco/verif3 SPARES=build/eco/spares.csv \
+	POWER_OUT=$(CURDIR)/build/eco/power
+.PHONY: signoff-eco
+signoff-eco: eco
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS)
+	$(ECO_MAKE) check-macro-slack check-utilization check-reset check-reset-x RUN="$(RUN)" \
+		RESET_NETLIST=build/eco/final/lahr_orb.v RESET_TARGET=eco-built
+	$(ECO_MAKE) check-scan SCAN_NETLIST=build/eco/final/lahr_orb.v SCAN_TARGET=view-abstract SCAN_SPARES=build/eco/spares.csv
+	$(ECO_MAKE) views RUN="$(RUN)"
+	$(ECO_MAKE) power POWER_RELEASE=2.2.1 POWER_RUN="$(RUN)" POWER_SOURCE="$(RUN)" POWER_BENCH_COMMIT=HEAD \
+		POWER_SIGNOFF=$(ECO_SIGNOFF_OUT)/report.json POWER_TABLES=$(ECO_POWER_TABLES)
+	$(ECO_MAKE) check-idle-power POWER_RELEASE=2.2.1 POWER_TABLES=$(ECO_POWER_TABLES)
 
 # Setup, hold and the electrical limits alone, between layouts
 signoff-timing: gds
