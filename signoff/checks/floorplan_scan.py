@@ -8,7 +8,7 @@ import sys
 from collections import Counter
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from spare_table import FLAVOR, NAME, exempt, read_spares, summary  # noqa: E402
+from spare_table import FLAVOR, NAME, USE, exempt, read_spares, summary  # noqa: E402
 
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
@@ -452,7 +452,8 @@ def check_spares(design, table, sizes, pins):
             fail(f"spares: group {group} holds {mix}, not the planned mix; " + "; ".join(faults))
 
     # Ties: every input on its own group's tie nets, each net driven by its
-    # group's tie cell, every other output open
+    # group's tie cell, every other output open. A spare that an ECO used is
+    # a design cell, whose pins are the ECO's.
     net_of = {}
     for nets in (design.nets, design.special):
         for net, members in nets.items():
@@ -468,6 +469,8 @@ def check_spares(design, table, sizes, pins):
     for group, names in sorted(groups.items()):
         own = {f"spare_{group}_low", f"spare_{group}_high"}
         for name in sorted(names):
+            if table.get(name, {}).get(USE):
+                continue
             master = spares[name]
             cell = master.replace(FLAVOR, "")
             if master not in pins:

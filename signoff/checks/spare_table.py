@@ -3,6 +3,9 @@ import os
 import re
 
 COLUMNS = ["name", "group", "cell", "index", "master", "x_um", "y_um", "orient", "status", "pins"]
+# An ECO's table adds this last column: empty for a spare, non-empty (eco)
+# for one that the ECO connected, which from then on counts as a design cell
+USE = "use"
 NAME = re.compile(r"spare_(\d\d)_([A-Za-z0-9]+)_(\d+)")
 FLAVOR = "_ASAP7_75t_R"
 SCAN_FLOP = "SDFH"
@@ -10,7 +13,8 @@ SCAN_FLOP = "SDFH"
 
 def read_spares(path):
     """Rows of a spare table by name, and what is wrong with it. No table and
-    a table without rows both give no rows, as in a release without spares."""
+    a table without rows both give no rows, as in a release without spares.
+    Every row has a use, empty in a table without that column."""
     if path is None:
         return {}, []
     if not os.path.isfile(path):
@@ -24,14 +28,16 @@ def read_spares(path):
         fields = line.split(",")
         if header is None:
             header = fields
-            if fields != COLUMNS:
-                faults.append(f"spare table {path}: line {number} is '{line}', not the header {','.join(COLUMNS)}")
+            if fields not in (COLUMNS, COLUMNS + [USE]):
+                faults.append(f"spare table {path}: line {number} is '{line}', not the header {','.join(COLUMNS)}"
+                              f" with or without a last column {USE}")
                 return {}, faults
             continue
-        if len(fields) != len(COLUMNS):
-            faults.append(f"spare table line {number}: {len(fields)} fields, {len(COLUMNS)} expected")
+        if len(fields) != len(header):
+            faults.append(f"spare table line {number}: {len(fields)} fields, {len(header)} expected")
             continue
-        row = dict(zip(COLUMNS, fields))
+        row = dict(zip(header, fields))
+        row.setdefault(USE, "")
         name = NAME.fullmatch(row["name"])
         if not name or name.groups() != (row["group"], row["cell"], row["index"]) \
                 or row["master"] != row["cell"] + FLAVOR:
@@ -57,12 +63,18 @@ def some(names, one, many):
     return f"{len(names)} {many}, such as {names[0]}"
 
 
+def used(table):
+    """Rows that an ECO connected, by name."""
+    return {name: row for name, row in table.items() if row[USE]}
+
+
 def exempt(table, masters, chain_of):
     """Scan flops that the table exempts, and the faults: a spare of the
     netlist that the table does not list, a row whose instance is missing or
-    of another master, and a listed spare in a chain. masters gives each
+    of another master, and an unused spare in a chain. masters gives each
     instance's master and chain_of the chain of each chained flop, both by
-    plain name."""
+    plain name. A used spare flop is exempted from nothing, so the caller
+    holds it to the chains like any design flop."""
     faults = []
     unlisted = [name for name in masters if name.startswith("spare_") and name not in table]
     if unlisted:
@@ -75,12 +87,18 @@ def exempt(table, masters, chain_of):
     for name in sorted(table):
         if name in masters and masters[name] != table[name]["master"]:
             faults.append(f"{name} is {masters[name]} in the netlist, {table[name]['master']} in the spare table")
-    flops = {name for name in table if masters.get(name, "").startswith(SCAN_FLOP)}
+    flops = {name for name in table if masters.get(name, "").startswith(SCAN_FLOP) and not table[name][USE]}
     for name in sorted(flops & set(chain_of)):
         faults.append(f"spare {name} is in chain {chain_of[name]}")
     return flops - set(chain_of), faults
 
 
 def summary(table, exempted):
-    return (f"spares: {len(table)} in the table, {len(exempted)} of them scan flops in no chain "
-            "and exempted from the chains")
+    connected = used(table)
+    if not connected:
+        return (f"spares: {len(table)} in the table, {len(exempted)} of them scan flops in no chain "
+                "and exempted from the chains")
+    flops = sorted(name for name, row in connected.items() if row["master"].startswith(SCAN_FLOP))
+    return (f"spares: {len(table)} in the table, {len(connected)} of them used and held as design cells "
+            f"({len(flops)} scan flop{'s' * (len(flops) != 1)}{': ' + ', '.join(flops) if flops else ''}), "
+            f"{len(exempted)} scan flops in no chain and exempted from the chains")
