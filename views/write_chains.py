@@ -10,7 +10,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "signoff", "checks"))
 from abstract_ports import read_ports  # noqa: E402
 from scan_chains import CHAINS, read_chain_list, read_netlist, walk  # noqa: E402
-from spare_table import exempt, read_spares, summary  # noqa: E402
+from spare_table import SCAN_FLOP, exempt, read_spares, summary, used  # noqa: E402
 
 CHAIN_LIMIT = 600
 GENERATOR = "views/write_chains.py"
@@ -70,7 +70,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--macros-idle", action="store_true",
                         help="the netlist holds every macro idle while test_mode is 1, as the scan check has shown")
-    parser.add_argument("--spares", help="spare table of the spare stage, whose scan flops are in no chain")
+    parser.add_argument("--spares", help="spare table of the spare stage, whose scan flops are in no chain "
+                                         "but for those that an ECO used")
     arguments = parser.parse_args()
 
     shift_sdc = os.path.join(ROOT, "sdc", "lahr_orb_shift.sdc")
@@ -112,6 +113,7 @@ def main():
         return 1
     flops_in_netlist = sorted(name for name, (cell, _) in cells.items() if cell.startswith("SDFH"))
     listed = read_chain_list(arguments.stitch_log) if arguments.stitch_log else None
+    stitched = sorted(name for name, row in used(table).items() if row["master"].startswith(SCAN_FLOP))
     if listed is not None and sorted(listed) != list(range(CHAINS)):
         fail(f"stitching log lists chains {sorted(listed)}")
 
@@ -148,8 +150,13 @@ def main():
         clock, edge = clocks.pop()
         if len(members) > CHAIN_LIMIT:
             fail(f"chain {chain}: {len(members)} flops, over {CHAIN_LIMIT}")
-        if listed is not None and listed.get(chain) != (clock, len(members)):
-            fail(f"chain {chain}: {clock} with {len(members)} flops, the stitching log has {listed.get(chain)}")
+        # The stitching log predates an ECO, whose used spare flops the chain
+        # holds beyond it
+        added = [name for name, *_ in members if plain(name) in stitched]
+        if listed is not None and listed.get(chain) != (clock, len(members) - len(added)):
+            fail(f"chain {chain}: {clock} with {len(members)} flops"
+                 + (f" ({len(added)} of them used spares)" if added else "")
+                 + f", the stitching log has {listed.get(chain)}")
         chains.append((chain, clock, edge, polarity, members, inverters))
         print(f"chain {chain}: {clock} {edge}, {len(members)} flops, "
               f"{'inverting' if polarity else 'same polarity'}, {len(path) - len(members)} buffers and inverters")
@@ -190,6 +197,9 @@ def main():
     ]
     if exempted:
         lines.append(f"# The netlist's {len(exempted)} spare flops, named spare_*, are in no chain.")
+    if stitched:
+        lines += [f"# The spare flops that the ECO used, {', '.join(stitched)}, are chained",
+                  "# like the design's flops."]
     lines += [
         "",
         "design lahr_orb",

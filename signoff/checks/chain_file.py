@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from floorplan_scan import tcl_list, tcl_settings  # noqa: E402
 from scan_chains import BUFFERS, read_netlist  # noqa: E402
-from spare_table import exempt, plain, read_spares, summary  # noqa: E402
+from spare_table import SCAN_FLOP, exempt, plain, read_spares, summary, used  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 CHAINS = 20
@@ -28,7 +28,8 @@ def fail(kind, message):
 def read_chain_file(path):
     """Header, settings and chains of a chain file; every line must parse."""
     lines = open(path).read().splitlines()
-    parsed = {"header": lines[0] if lines else "", "controls": {}, "clocks": {}, "blocks": {}}
+    parsed = {"header": lines[0] if lines else "", "controls": {}, "clocks": {}, "blocks": {},
+              "comments": [line for line in lines if line.startswith("#")]}
     chain = None
     for number, line in enumerate(lines, 1):
         words = line.split("#", 1)[0].split()
@@ -95,7 +96,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("chain_file")
     parser.add_argument("netlist")
-    parser.add_argument("--spares", help="spare table of the spare stage, whose scan flops are in no chain")
+    parser.add_argument("--spares", help="spare table of the spare stage, whose scan flops are in no chain "
+                                         "but for those that an ECO used")
     arguments = parser.parse_args()
 
     for path in (arguments.chain_file, arguments.netlist):
@@ -199,6 +201,11 @@ def main():
         fail("flops", f"{len(missing)} scan flops of the netlist in no chain, such as {missing[0]}")
     if parsed.get("scan_flops") != str(len(seen)):
         fail("flops", f"scan_flops {parsed.get('scan_flops')}, {len(seen)} flops listed")
+
+    stitched = sorted(name for name, row in used(table).items() if row["master"].startswith(SCAN_FLOP))
+    unnamed = [name for name in stitched if name not in " ".join(parsed["comments"])]
+    if unnamed:
+        fail("spares", f"the header does not name the used spare flop {unnamed[0]}")
 
     print(f"chain file: {len(parsed['blocks'])} chains, lengths {' '.join(map(str, lengths))}, "
           f"longest {max(lengths, default=0)}, {len(seen)} flops listed")

@@ -7,7 +7,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from spare_table import exempt, plain, read_spares, some, summary  # noqa: E402
+from spare_table import SCAN_FLOP, exempt, plain, read_spares, some, summary, used  # noqa: E402
 
 CHAINS = 20
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
@@ -46,6 +46,10 @@ def read_netlist(path):
             if pin in OUTPUT_PINS and net:
                 driver[net] = (name, pin)
     return alias, driver, cells
+
+
+def escaped(name, cells):
+    return name if name in cells else "\\" + name
 
 
 def read_chain_list(path):
@@ -88,6 +92,25 @@ def walk(chain, alias, driver, cells):
             return path, f"{name} ({cell}) is in the path"
 
 
+def clock_root(name, alias, driver, cells):
+    """Net at the root of a flop's clock: through buffers, inverters and
+    clock gates to a net that nothing in the netlist drives."""
+    net = cells[name][1].get("CLK", "")
+    for _ in range(100):
+        net = alias.get(net, net)
+        if net not in driver:
+            return net
+        instance, pin = driver[net]
+        cell, pins = cells[instance]
+        if cell.startswith("ICG") and pin == "GCLK":
+            net = pins.get("CLK", "")
+        elif cell.startswith(("BUF", "HB", "CKBUF", "INV", "CKINV")):
+            net = pins.get("A", "")
+        else:
+            return f"{instance} {pin}"
+    return f"a loop at {net}"
+
+
 def counts(path):
     """Flops and inversions of a walked path."""
     return (sum(1 for _, cell, _ in path if cell.startswith("SDFH")),
@@ -99,7 +122,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("chain_list", help="log of the stitching stage")
     parser.add_argument("header", help="chain table for the testbench")
-    parser.add_argument("--spares", help="spare table of the spare stage, whose scan flops are in no chain")
+    parser.add_argument("--spares", help="spare table of the spare stage, whose scan flops are in no chain "
+                                         "but for those that an ECO used")
     arguments = parser.parse_args()
 
     listed = read_chain_list(arguments.chain_list)
@@ -109,9 +133,12 @@ def main():
     for fault in faults:
         fail(fault)
     alias, driver, cells = read_netlist(arguments.netlist)
+    stitched = {name for name, row in used(table).items() if row["master"].startswith(SCAN_FLOP)}
 
     # A chain that cannot be walked still goes to the testbench with its
-    # listed length, so that the simulation shows the fault as well.
+    # listed length, so that the simulation shows the fault as well. The
+    # stitching log predates an ECO, so a chain may hold the table's used
+    # spare flops beyond its listed length, each on the chain's own clock.
     lengths = []
     inverts = []
     chain_of = {}
@@ -122,13 +149,21 @@ def main():
         flops, inversions = counts(path)
         total += flops
         chain_of.update((plain(name), chain) for name, cell, _ in path if cell.startswith("SDFH"))
+        added = sorted(plain(name) for name, _, _ in path if plain(name) in stitched)
+        for name in added:
+            root = clock_root(escaped(name, cells), alias, driver, cells)
+            if root != clock:
+                fail(f"chain {chain}: the used spare {name} is clocked from {root}, the chain by {clock}")
         if problem:
             fail(f"chain {chain}: {problem} after {flops} flops from scan_out")
             inversions = length
-        elif flops != length:
-            fail(f"chain {chain}: {flops} flops in the netlist, {length} listed")
+        elif flops != length + len(added):
+            fail(f"chain {chain}: {flops} flops in the netlist, {length} listed"
+                 + (f" and {len(added)} used spares ({', '.join(added)})" if added else ""))
         else:
-            print(f"chain {chain}: {clock}, {flops} flops, {'inverting' if inversions % 2 else 'same polarity'}")
+            print(f"chain {chain}: {clock}, {flops} flops, {'inverting' if inversions % 2 else 'same polarity'}"
+                  + (f", {length} listed and the used spare{'s' * (len(added) > 1)} {', '.join(added)}" if added else ""))
+            length = flops
         lengths.append(length)
         inverts.append(inversions % 2)
 
