@@ -20,6 +20,11 @@ spare_option = $(if $(1),--spares $(1))
 # table. The spare table's bad case leaves out this spare flop.
 SPARE_CASE = python3 tests/cases/spare_cases.py
 SPARE_LEFT_OUT := spare_07_SDFHx1_1
+# used_spare_flops TABLE: the spare flops that an ECO used, by the table's
+# use column (none in a table without it). Their bad cases move one of them
+# to this clock, which no used spare flop of release 2.2.1 is on.
+used_spare_flops = $(if $(1),$(shell awk -F, '$$1 ~ /^spare_/ && $$3 ~ /^SDFH/ && $$11 != "" { print $$1 }' $(1) 2>/dev/null))
+SPARE_OTHER_CLOCK := tdr_tck
 
 -include tools/checks.mk
 -include tools/power.mk

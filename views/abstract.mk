@@ -96,13 +96,20 @@ views-chains: $(VIEWS_DEPS)
 # The writer on a copy of the final netlist with a design flop cut out of
 # chain 5, the read-back on a copy of the chain file without flop 3 of chain
 # 5, and both on a spare table without one spare flop: each must fail, and
-# for the reason that CHAIN_EXPECT_CASE gives
+# for the reason that CHAIN_EXPECT_CASE gives. With an ECO's table, the writer
+# on a copy with a used spare flop cut out of its chain, and both on a table
+# with another one marked unused.
 CHAIN_CASES = $(ABSTRACT_DIR)/cases/chains
 CHAIN_WRITER = python3 views/write_chains.py
 CHAIN_READER = python3 signoff/checks/chain_file.py
 CHAIN_EXPECT_cut := scan flops in no chain, such as
 CHAIN_EXPECT_unlisted := scan flops of the netlist in no chain, such as
 CHAIN_EXPECT_left_out := $(SPARE_LEFT_OUT) is in the netlist but not in the spare table
+CHAIN_USED = $(call used_spare_flops,$(CHAIN_SPARES))
+CHAIN_USED_CUT ?= $(lastword $(CHAIN_USED))
+CHAIN_USED_UNMARKED ?= $(firstword $(CHAIN_USED))
+CHAIN_EXPECT_spare_cut = scan flops in no chain, such as $(CHAIN_USED_CUT)
+CHAIN_EXPECT_spare_unused = spare $(CHAIN_USED_UNMARKED) is in chain
 
 # chain_case NAME, TOOL, COMMAND: TOOL (writer or read-back) must fail in COMMAND
 define chain_case
@@ -127,4 +134,16 @@ else
 		--spares $(CHAIN_CASES)/left_out.csv)
 	@$(call chain_case,left_out,read-back,$(CHAIN_READER) $(ABSTRACT_CHAINS) $(VIEWS_FINAL)/lahr_orb.v \
 		--spares $(CHAIN_CASES)/left_out.csv)
+ifeq ($(CHAIN_USED),)
+	@echo "used spare cases of the chain file skipped: no used spare flop in the spare table"
+else
+	@$(SPARE_CASE) cut-netlist $(VIEWS_FINAL)/lahr_orb.v $(CHAIN_CASES)/spare_cut.v --flop $(CHAIN_USED_CUT)
+	@$(call chain_case,spare_cut,writer,$(CHAIN_WRITER) --netlist $(CHAIN_CASES)/spare_cut.v --out $(CHAIN_CASES)/spare_cut.txt \
+		$(CHAIN_SPARE_OPTION))
+	@$(SPARE_CASE) mark-unused $(CHAIN_SPARES) $(CHAIN_CASES)/spare_unused.csv --name $(CHAIN_USED_UNMARKED)
+	@$(call chain_case,spare_unused,writer,$(CHAIN_WRITER) --netlist $(VIEWS_FINAL)/lahr_orb.v --out $(CHAIN_CASES)/spare_unused.txt \
+		--spares $(CHAIN_CASES)/spare_unused.csv)
+	@$(call chain_case,spare_unused,read-back,$(CHAIN_READER) $(ABSTRACT_CHAINS) $(VIEWS_FINAL)/lahr_orb.v \
+		--spares $(CHAIN_CASES)/spare_unused.csv)
+endif
 endif

@@ -8,7 +8,8 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "signoff", "checks"))
 from floorplan_scan import OUTPUT_PINS, PASS_THROUGH, Def  # noqa: E402
-from scan_chains import read_netlist, walk  # noqa: E402
+from scan_chains import CHAINS, read_netlist, walk  # noqa: E402
+from spare_table import USE  # noqa: E402
 
 # The flop cut out is this one from scan_out, so that flops stay on both sides
 CUT_POSITION = 3
@@ -35,16 +36,27 @@ def reconnect(text, name, pin, net, new):
 
 
 def cut_netlist(arguments):
-    """The flop CUT_POSITION from scan_out of a chain taken out: the cell after it takes its SI net, and
-    its own SI is tied low."""
+    """The flop CUT_POSITION from scan_out of a chain, or the flop named, taken out: the cell after it
+    takes its SI net, and its own SI is tied low."""
     alias, driver, cells = read_netlist(arguments.source)
-    path, problem = walk(arguments.chain, alias, driver, cells)
-    if problem:
-        fail(f"chain {arguments.chain} of {arguments.source} cannot be walked: {problem}")
-    flops = [index for index, (_, cell, _) in enumerate(path) if cell.startswith("SDFH")]
-    if len(flops) <= CUT_POSITION:
-        fail(f"chain {arguments.chain} has {len(flops)} flops")
-    index = flops[CUT_POSITION - 1]
+    chains = range(CHAINS) if arguments.flop else [arguments.chain]
+    for chain in chains:
+        path, problem = walk(chain, alias, driver, cells)
+        if problem:
+            fail(f"chain {chain} of {arguments.source} cannot be walked: {problem}")
+        flops = [index for index, (_, cell, _) in enumerate(path) if cell.startswith("SDFH")]
+        if arguments.flop:
+            flops = [index for index in flops if path[index][0].lstrip(chr(92)) == arguments.flop]
+            if flops and flops[0] > 0:
+                index = flops[0]
+                break
+        elif len(flops) > CUT_POSITION:
+            index = flops[CUT_POSITION - 1]
+            break
+    else:
+        fail(f"no flop {arguments.flop} with a cell after it in the chains" if arguments.flop
+             else f"chain {arguments.chain} has {len(flops)} flops")
+    arguments.chain = chain
     flop, after = path[index][0], path[index - 1]
     after_pin = "SI" if after[1].startswith("SDFH") else "A"
     output = cells[flop][1]["QN"]
@@ -129,6 +141,21 @@ def drop_row(arguments):
     print(f"{arguments.name} left out of the spare table")
 
 
+def mark_unused(arguments):
+    """The named row of an ECO's spare table with its use cleared, as if the ECO had left it a spare."""
+    lines = open(arguments.source).read().splitlines(keepends=True)
+    header = next((line.rstrip("\n").split(",") for line in lines if line.startswith("name,")), [])
+    if not header or header[-1] != USE:
+        fail(f"{arguments.source} has no column {USE}")
+    rows = [number for number, line in enumerate(lines) if line.startswith(arguments.name + ",")]
+    fields = lines[rows[0]].rstrip("\n").split(",") if len(rows) == 1 else []
+    if len(fields) != len(header) or not fields[-1]:
+        fail(f"{arguments.source} has no used row {arguments.name}")
+    lines[rows[0]] = ",".join(fields[:-1]) + ",\n"
+    open(arguments.target, "w").write("".join(lines))
+    print(f"{arguments.name} marked unused in the spare table, was {fields[-1]}")
+
+
 def rail_ties(arguments):
     """One group's spare inputs on the rails in place of its tie nets, and one spare of another
     group of another master."""
@@ -186,14 +213,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     kinds = parser.add_subparsers(dest="kind", required=True)
     for kind, action in (("cut-netlist", cut_netlist), ("cut-def", cut_def), ("drop-row", drop_row),
-                         ("rail-ties", rail_ties), ("remove-groups", remove_groups)):
+                         ("mark-unused", mark_unused), ("rail-ties", rail_ties), ("remove-groups", remove_groups)):
         case = kinds.add_parser(kind)
         case.set_defaults(action=action)
         case.add_argument("source")
         case.add_argument("target")
         if kind.startswith("cut"):
             case.add_argument("--chain", type=int, default=5)
-        elif kind == "drop-row":
+            if kind == "cut-netlist":
+                case.add_argument("--flop", help="the flop to cut out, in whichever chain holds it")
+        elif kind in ("drop-row", "mark-unused"):
             case.add_argument("--name", required=True)
         elif kind == "rail-ties":
             case.add_argument("--group", required=True)
