@@ -70,8 +70,26 @@ case "$(SCAN_MACROS_IDLE)/$$chains/$$idle/$$code/$$errors/$$other" in \
 	required/pass/pass/0/0/0 | release-1.0/pass/FAIL/1/*/0) verdict=pass ;; *) verdict=FAIL ;; esac
 endef
 
+# Used spare flops of an ECO's table: one cut out of its chain, one marked
+# unused in a copy of the table, and the cut one clocked from another port
+SCAN_USED = $(call used_spare_flops,$(SCAN_SPARES))
+SCAN_USED_CUT ?= $(lastword $(SCAN_USED))
+SCAN_USED_UNMARKED ?= $(firstword $(SCAN_USED))
+SCAN_USED_CLOCK_EDIT = s/ $(SCAN_USED_CUT) (\.CLK([^)]*)/ $(SCAN_USED_CUT) (.CLK($(SPARE_OTHER_CLOCK))/
+
+# scan_walk_case NAME, NETLIST, TABLE, EXPECTED: the chain walk must fail on
+# NETLIST with TABLE, and with the fault EXPECTED
+define scan_walk_case
+if python3 signoff/checks/scan_chains.py $(2) $(SCAN_DIR)/chains.log $(SCAN_DIR)/$(1)/scan_chains.svh --spares $(3) \
+	> $(SCAN_DIR)/$(1)/chains.txt 2>&1; then echo "chain walk passed the $(1) case"; exit 1; fi; \
+grep -qF '$(4)' $(SCAN_DIR)/$(1)/chains.txt || \
+	{ cat $(SCAN_DIR)/$(1)/chains.txt; echo "$(1) case: the chain walk failed for another reason"; exit 1; }; \
+grep '^FAIL' $(SCAN_DIR)/$(1)/chains.txt | sed 's/$$/ ($(1) case, as expected)/'
+endef
+
 # The pattern and its bad cases, then the chain walk alone on a copy with a
-# design flop cut out of chain 5 and on a spare table without one spare flop
+# design flop cut out of chain 5, on a spare table without one spare flop and
+# on the used spare cases
 .PHONY: check-scan
 check-scan: $(SCAN_TARGET) $(CHECK_CELLS)
 	@case "$(SCAN_MACROS_IDLE)" in required | release-1.0) ;; \
@@ -120,6 +138,20 @@ else
 	grep -qF '$(SPARE_LEFT_OUT) is in the netlist but not in the spare table' $(SCAN_DIR)/left_out/chains.txt || \
 		{ cat $(SCAN_DIR)/left_out/chains.txt; echo "spare table case: the chain walk failed for another reason"; exit 1; }; \
 	grep '^FAIL' $(SCAN_DIR)/left_out/chains.txt | sed 's/$$/ (spare table case, as expected)/'
+endif
+ifeq ($(SCAN_USED),)
+	@echo "used spare cases of the chain walk skipped: no used spare flop in the spare table"
+else
+	@mkdir -p $(SCAN_DIR)/spare_cut && $(SPARE_CASE) cut-netlist $(SCAN_DIR)/stitched/netlist.v \
+		$(SCAN_DIR)/spare_cut/netlist.v --flop $(SCAN_USED_CUT)
+	@$(call scan_walk_case,spare_cut,$(SCAN_DIR)/spare_cut/netlist.v,$(SCAN_SPARES),$(SCAN_USED_CUT) in no chain)
+	@mkdir -p $(SCAN_DIR)/spare_unused && $(SPARE_CASE) mark-unused $(SCAN_SPARES) $(SCAN_DIR)/spare_unused/spares.csv \
+		--name $(SCAN_USED_UNMARKED)
+	@$(call scan_walk_case,spare_unused,$(SCAN_DIR)/stitched/netlist.v,$(SCAN_DIR)/spare_unused/spares.csv,spare $(SCAN_USED_UNMARKED) is in chain)
+	@mkdir -p $(SCAN_DIR)/spare_clock && sed '$(SCAN_USED_CLOCK_EDIT)' $(SCAN_DIR)/stitched/netlist.v > $(SCAN_DIR)/spare_clock/netlist.v; \
+	if cmp -s $(SCAN_DIR)/stitched/netlist.v $(SCAN_DIR)/spare_clock/netlist.v; then \
+		echo "spare clock case: the edit changed no CLK pin of $(SCAN_USED_CUT)"; exit 1; fi
+	@$(call scan_walk_case,spare_clock,$(SCAN_DIR)/spare_clock/netlist.v,$(SCAN_SPARES),the used spare $(SCAN_USED_CUT) is clocked from $(SPARE_OTHER_CLOCK))
 endif
 
 	@if [ $(SCAN_MACROS_IDLE) = release-1.0 ]; then \
