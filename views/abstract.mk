@@ -97,8 +97,9 @@ views-chains: $(VIEWS_DEPS)
 # chain 5, the read-back on a copy of the chain file without flop 3 of chain
 # 5, and both on a spare table without one spare flop: each must fail, and
 # for the reason that CHAIN_EXPECT_CASE gives. With an ECO's table, the writer
-# on a copy with a used spare flop cut out of its chain, and both on a table
-# with another one marked unused.
+# on a copy with a used spare flop cut out of its chain, both on a table with
+# another one marked unused, and the read-back on a chain file whose header
+# does not name the used spare flops.
 CHAIN_CASES = $(ABSTRACT_DIR)/cases/chains
 CHAIN_WRITER = python3 views/write_chains.py
 CHAIN_READER = python3 signoff/checks/chain_file.py
@@ -110,6 +111,7 @@ CHAIN_USED_CUT ?= $(lastword $(CHAIN_USED))
 CHAIN_USED_UNMARKED ?= $(firstword $(CHAIN_USED))
 CHAIN_EXPECT_spare_cut = scan flops in no chain, such as $(CHAIN_USED_CUT)
 CHAIN_EXPECT_spare_unused = spare $(CHAIN_USED_UNMARKED) is in chain
+CHAIN_EXPECT_unnamed := the header does not name the used spare flop
 
 # chain_case NAME, TOOL, COMMAND: TOOL (writer or read-back) must fail in COMMAND
 define chain_case
@@ -145,5 +147,8 @@ else
 		--spares $(CHAIN_CASES)/spare_unused.csv)
 	@$(call chain_case,spare_unused,read-back,$(CHAIN_READER) $(ABSTRACT_CHAINS) $(VIEWS_FINAL)/lahr_orb.v \
 		--spares $(CHAIN_CASES)/spare_unused.csv)
+	@sed '/^# The spare flops that the ECO used/d' $(ABSTRACT_CHAINS) > $(CHAIN_CASES)/unnamed.txt; \
+	if cmp -s $(ABSTRACT_CHAINS) $(CHAIN_CASES)/unnamed.txt; then echo "unnamed case: the edit changed nothing"; exit 1; fi
+	@$(call chain_case,unnamed,read-back,$(CHAIN_READER) $(CHAIN_CASES)/unnamed.txt $(VIEWS_FINAL)/lahr_orb.v $(CHAIN_SPARE_OPTION))
 endif
 endif
