@@ -1033,6 +1033,35 @@ The project's scan checks, which count every scan flop, exempt exactly the
 spares in the table, and an unchained design flop or a spare missing from
 the table still fails them.
 
+An ECO that uses spares writes its own table, release 2.2's columns and a
+last one, ``use``: empty for a spare that stays unused, ``eco`` for one
+that the ECO connected. From then on a used spare is a design cell. A used
+spare flop must be in a chain of its own clock like any other register,
+and the scan checks exempt only the spares left. The chain stitching log
+is release 2.2's, so a chain may be longer than the log by exactly the used
+spare flops that it holds. Release 2.2.1 uses 14 spares, two of them flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare flop
+     - register
+     - clock
+     - chain
+     - between
+   * - ``spare_16_SDFHx1_0``
+     - ``request_control_value[2]``
+     - ``apb_clk``
+     - 1, 49 flops
+     - ``u_apb_regs.request_control_value[1]`` and ``[0]``
+   * - ``spare_06_SDFHx1_1``
+     - ``pause``
+     - ``clk``
+     - 10, 506 flops
+     - ``u_conflict_table.write_staged_hits[38]`` and ``[17]``
+
+The other 110 spare flops stay in no chain.
+
 Power grid
 ----------
 

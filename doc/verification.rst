@@ -204,7 +204,10 @@ After the layout
        in shift). Bad cases: chain 5 cut, one macro clock gate's test enable
        wired back to ``scan_en``, and one macro write enable tied high. The
        chain walk before it must also refuse a design flop cut out of chain
-       5 and, from the spare stage on, a spare table without one spare flop
+       5 and, from the spare stage on, a spare table without one spare flop.
+       With an ECO's table it must refuse a used spare flop cut out of its
+       chain, a table with another used flop marked unused, and a used
+       spare flop clocked from ``tdr_tck``
    * - four-state reset check
      - a short simulation in the simulator's four-state mode from an unknown
        start, in which no control output (mesh ready bits,
@@ -226,7 +229,10 @@ After the layout
        the GDS labels and the netlist, and the chain file against a walk of
        the netlist. The chain file's writer must refuse a netlist with a
        design flop cut out of chain 5, its read-back a file that leaves one
-       flop out, and both a spare table without one spare flop
+       flop out, and both a spare table without one spare flop. With an
+       ECO's table the writer must refuse a used spare flop cut out of its
+       chain, both a table with another used flop marked unused, and the
+       read-back a header that does not name the used spare flops
    * - floorplan and scan targets
      - utilization, keep-outs, pin sides, macro orientation, chains, SLVT
        share and routing layers of the placed design against the
@@ -257,6 +263,18 @@ of the build, written at the spare stage). A spare that the table does not
 list, a row whose instance is missing and a listed spare found in a chain
 all fail. The checks of a stage before the spare stage, and of a release
 without spares, take no table and so exempt nothing.
+
+An ECO's table has a last column ``use``, and a row whose use is not empty
+is a design cell: the table still lists it, but its flop must be in a chain
+and a used flop in no chain fails like any design flop. The chain walk and
+the chain file compare the chains with release 2.2's stitching log, which
+predates the ECO. We allow a chain the log's length plus the used spare
+flops found in it, no more, and the walk traces each one's clock through
+the tree to its port, which must be the chain's. The floorplan check holds
+the pins of a used spare to nothing, since they are the ECO's, but still
+counts it in its group's mix. On an ECO's build folder
+the checks run with ``BUILD`` set to it and release 2.2's stitching log
+copied into its ``logs``.
 
 Coverage and mutants
 --------------------
