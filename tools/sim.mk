@@ -5,10 +5,12 @@
 POPPY ?= poppy
 VERILATOR ?= verilator
 BENCH_THREADS ?= 4
-BENCH_OUT := build/bench
 
-# The ECO's runs name the patched copy's design file
+# The ECO's runs name the patched copy's design file. They build and log in a
+# folder of their own, because the Verilator build of one bench is newer than
+# the other's sources and would otherwise be run for both.
 DESIGN_JSON ?= design.json
+BENCH_OUT := build/bench$(if $(filter-out design.json,$(DESIGN_JSON)),/$(subst /,-,$(patsubst %/,%,$(dir $(DESIGN_JSON)))))
 design_list = $(shell python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print(' '.join($(1)))")
 BENCH_RTL := $(call design_list,d['files'])
 BENCH_FILES := $(call design_list,d['bench']['files'])
