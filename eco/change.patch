@@ -391,3 +391,229 @@
          bench_error($sformatf("cycle %0d: link idle while %s waits, free to leave since cycle %0d",
                                cycle, describe(entry), base));
          expected[index].late_reported = 1'b1;
+--- a/tb/orb_run_sequences.sv
++++ b/tb/orb_run_sequences.sv
+@@ -286,6 +286,48 @@
+     expect_register(SLOTS_ADDRESS, 32'(lahr_orb_tb.u_reference.slots_since_reset), $sformatf("%s: SLOTS", where));
+   endtask
+ 
++  // Link pause
++  // CONTROL is written with both ingress enables on. The reference model
++  // learns the acknowledge cycle from the write's answer.
++  task automatic write_pause(bit value, string where);
++    lahr_orb_tb.u_apb.expect_write(CONTROL_ADDRESS, {29'd0, value, 2'b11}, 4'b1111, $sformatf("%s: CONTROL", where));
++    bench_check(lahr_orb_tb.u_reference.link_paused == value && !lahr_orb_tb.u_reference.pause_changing,
++                $sformatf("%s: the reference model did not take pause = %0d", where, value));
++  endtask
++
++  // With the link full as pause lands, the last slot is the one granted in
++  // the cycle before the acknowledge, or its data slot.
++  task automatic check_pause_stop(string where);
++    longint paused_at;
++    longint last_slot;
++    paused_at = lahr_orb_tb.u_reference.pause_cycle;
++    last_slot = lahr_orb_tb.u_reference.last_slot_before_pause;
++    $display("%s: pause from cycle %0d, last slot in cycle %0d", where, paused_at, last_slot);
++    bench_check(last_slot == paused_at + 2 || last_slot == paused_at + 3,
++                $sformatf("%s: pause acknowledged in cycle %0d with the link full, last slot in cycle %0d",
++                          where, paused_at, last_slot));
++  endtask
++
++  // With messages waiting and their credits in hand, granting resumes in the
++  // first cycle of the acknowledge, with round robin where the pause left it.
++  task automatic resume(string where);
++    write_pause(1'b0, where);
++    core_cycles(4);
++    $display("%s: resume from cycle %0d, first slot in cycle %0d on channel %0d (round robin gives %0d)", where,
++             lahr_orb_tb.u_reference.resume_cycle, lahr_orb_tb.u_reference.first_slot_after_pause,
++             lahr_orb_tb.u_reference.first_channel_after_pause, lahr_orb_tb.u_reference.expected_channel_after_pause);
++    bench_check(lahr_orb_tb.u_reference.first_slot_after_pause == lahr_orb_tb.u_reference.resume_cycle + 3,
++                $sformatf("%s: pause = 0 acknowledged in cycle %0d, first slot in cycle %0d", where,
++                          lahr_orb_tb.u_reference.resume_cycle, lahr_orb_tb.u_reference.first_slot_after_pause));
++    bench_check(lahr_orb_tb.u_reference.expected_channel_after_pause >= 0,
++                $sformatf("%s: no channel could resume, so round robin was not checked", where));
++  endtask
++
++  function automatic bit mesh_ready_low();
++    return lahr_orb_tb.mesh_io_ready === 3'b000 && lahr_orb_tb.mesh_cache_req_ready === 1'b0
++           && lahr_orb_tb.mesh_cache_rsp_ready === 1'b0 && lahr_orb_tb.mesh_cache_data_ready === 1'b0;
++  endfunction
++
+   // Register segment
+   task automatic segment_scan(input bit start, input bit chain, output logic [SEGMENT_BITS-1:0] captured);
+     lahr_orb_tb.u_tap.write_start(start, chain, captured);
+@@ -999,6 +1041,51 @@
+     grant(CACHE_DATA, 80);
+     drain("credits, cache data queue");
+ 
++    // Link pause in mid-traffic, with 32 more credits a channel so that the
++    // link is full as pause lands
++    for (int c = 0; c < CHANNELS; c++) grant(c, 32);
++    start_feeding(0);
++    core_cycles(200);
++    write_pause(1'b1, "credits, pause");
++    check_pause_stop("credits, pause");
++
++    // Returns while paused are counted.
++    for (int c = 0; c < CHANNELS; c++) grant(c, 3);
++    core_cycles(30);
++    expect_credits("credits, paused");
++
++    // Every queue and table side fills, and then every ready is low.
++    stop_feeding();
++    for (int i = 0; i < 40; i++) begin
++      offer(non_posted_request(random_percent(30)));
++      offer(completion(random_percent(50)));
++      offer(cache_response());
++    end
++    for (int i = 0; i < 60; i++) begin
++      offer(posted_write(random_line(), random_percent(60)));
++      offer(cache_request(random_line()));
++    end
++    for (int i = 0; i < 70; i++) begin
++      offer(cache_data());
++    end
++    core_cycles(400);
++    bench_check(mesh_ready_low(), "credits: a mesh ready is high with every queue full in a pause");
++    bench_check(lahr_orb_tb.u_reference.channel_outstanding(NON_POSTED) == CLASS_LINES
++                && lahr_orb_tb.u_reference.channel_outstanding(COMPLETION) == CLASS_LINES
++                && lahr_orb_tb.u_reference.channel_outstanding(CACHE_RESPONSE) == 32
++                && lahr_orb_tb.u_reference.channel_outstanding(CACHE_DATA) == 64
++                && lahr_orb_tb.u_reference.channel_outstanding(POSTED)
++                   == lahr_orb_tb.u_reference.channel_outstanding(CACHE_REQUEST)
++                && lahr_orb_tb.u_reference.channel_outstanding(POSTED) >= 16,
++                {"credits: the queues in a pause are not full, ", channel_counts()});
++    bench_check(offers_waiting() > 0, "credits: the mesh stop had nothing left to offer in the pause");
++    expect_credits("credits, paused with full queues");
++
++    // No slot has moved for hundreds of cycles as pause returns to 0 (K3).
++    resume("credits, resume");
++    drain("credits, after the pause");
++    expect_credits("credits, after the pause");
++
+     // R2: core reset in mid-traffic with a new allowance, the largest on cache
+     // data; the link returns it all after link_credit_init falls.
+     start_feeding(0);
+@@ -1067,6 +1154,24 @@
+       $display("reset_core: %0.3f slots per cycle after reset %0d", rate, round);
+       bench_check(rate > 0.9, $sformatf("reset_core: %0.3f slots per cycle after the reset", rate));
+     end
++
++    // Core reset during a pause (K3): CONTROL reads 3 afterwards, and traffic
++    // goes at full rate again.
++    wait_core_serves("reset_core, before the pause");
++    write_pause(1'b1, "reset_core");
++    core_cycles(200);
++    core_reset(20);
++    lahr_orb_tb.u_apb.read(CONTROL_ADDRESS, rdata, slverr);
++    bench_check((slverr && rdata === '0) || (!slverr && rdata === 32'd3),
++                $sformatf("reset_core: CONTROL just after a core reset in a pause reads 0x%08h with apb_slverr %b",
++                          rdata, slverr));
++    wait_ready("reset_core, after a core reset in a pause");
++    measure_rate(300, rate);
++    $display("reset_core: %0.3f slots per cycle after a core reset in a pause", rate);
++    bench_check(rate > 0.9, $sformatf("reset_core: %0.3f slots per cycle after a core reset in a pause", rate));
++    wait_core_serves("reset_core, after a core reset in a pause");
++    expect_register(CONTROL_ADDRESS, 32'd3, "reset_core: CONTROL after a core reset in a pause");
++
+     stop_feeding();
+     mesh_eager = 1'b0;
+     drain("reset_core");
+@@ -1112,7 +1217,7 @@
+     end
+     drain("reset_core, after a reset with the table in use");
+ 
+-    bench_check(lahr_orb_tb.u_reference.resets_seen == 5,
++    bench_check(lahr_orb_tb.u_reference.resets_seen == 6,
+                 $sformatf("reset_core: %0d resets seen", lahr_orb_tb.u_reference.resets_seen));
+     expect_register(STATUS_ADDRESS, 32'd0, "reset_core: STATUS after the reset");
+     wait_core_serves("reset_core");
+@@ -1153,6 +1258,29 @@
+       core_cycles(200);
+       expect_register(CONTROL_ADDRESS, 32'd3, "reset_apb: CONTROL some time after the reset");
+     end
++
++    // APB reset during a pause, with a read of CONTROL pending: the core
++    // keeps pause, and nothing leaves until it is written to 0.
++    write_pause(1'b1, "reset_apb");
++    core_cycles(100);
++    lahr_orb_tb.u_apb.launch(1'b0, CONTROL_ADDRESS, 32'd0, 4'b0000);
++    @(posedge lahr_orb_tb.apb_sel);
++    repeat (2) @(posedge apb_clk);
++    #3.0;
++    apb_rst_n = 1'b0;
++    lahr_orb_tb.u_apb.wait_launched(rdata, slverr, waits, aborted);
++    bench_check(aborted, "reset_apb: the access in the pause ended before apb_rst_n fell");
++    repeat (6) @(posedge apb_clk);
++    #4.0;
++    apb_rst_n = 1'b1;
++    repeat (5) @(posedge apb_clk);
++    lahr_orb_tb.u_apb.access(1'b0, CONTROL_ADDRESS, '0, 4'b0000, rdata, slverr, waits, aborted);
++    bench_check(!aborted && !slverr && rdata === 32'd7,
++                $sformatf("reset_apb: CONTROL reads 0x%08h with apb_slverr %b just after an APB reset in a pause",
++                          rdata, slverr));
++    core_cycles(100);
++    resume("reset_apb, resume");
++
+     stop_feeding();
+     drain("reset_apb");
+     expect_slots("reset_apb");
+@@ -1212,7 +1340,7 @@
+     bit slverr;
+     int waits;
+     bit aborted;
+-    lahr_orb_tb.u_apb.launch(write, write ? CONTROL_ADDRESS : SLOTS_ADDRESS, 32'd0, 4'b1111);
++    lahr_orb_tb.u_apb.launch(write, write ? CONTROL_ADDRESS : SLOTS_ADDRESS, 32'd4, 4'b1111);
+     @(posedge lahr_orb_tb.apb_enable);
+     @(posedge apb_clk);
+     core_reset(4);
+@@ -1244,8 +1372,9 @@
+     expect_register(HOLDS_ADDRESS, 32'd0, "apb: HOLDS");
+     expect_credits("apb");
+ 
+-    // Ingress enables
+-    for (int value = 0; value < 4; value++) begin
++    // Ingress enables and pause. Messages offered in a pause wait in the
++    // queues and leave once pause is 0 again.
++    for (int value = 0; value < 8; value++) begin
+       lahr_orb_tb.u_apb.expect_write(CONTROL_ADDRESS, 32'(value), 4'b1111, "apb: CONTROL");
+       core_cycles(4);
+       bench_check(lahr_orb_tb.mesh_io_ready === (value[0] ? 3'b111 : 3'b000)
+@@ -1257,7 +1386,15 @@
+       offer(cache_request(random_line()));
+       core_cycles(20);
+     end
+-    drain("apb, ingress enables");
++    bench_check(lahr_orb_tb.u_reference.outstanding() >= 2, "apb: nothing waits in the pause");
++    resume("apb, CONTROL");
++    drain("apb, ingress enables and pause");
++
++    // A write without byte 0 leaves pause alone.
++    write_pause(1'b1, "apb, pause");
++    lahr_orb_tb.u_apb.expect_write(CONTROL_ADDRESS, 32'h0, 4'b1110, "apb: CONTROL without byte 0");
++    expect_register(CONTROL_ADDRESS, 32'd7, "apb: CONTROL in a pause after a write without byte 0");
++    write_pause(1'b0, "apb, pause");
+ 
+     // Strobes: only byte 0 holds fields.
+     lahr_orb_tb.u_apb.expect_write(CONTROL_ADDRESS, 32'h0, 4'b1110, "apb: CONTROL without byte 0");
+@@ -1284,7 +1421,8 @@
+     expect_register(HOLDS_ADDRESS, 32'd0, "apb: HOLDS without a conflict");
+ 
+     // R7: short core reset during a core-side write and during a read. The
+-    // write of 0 must never land after the reset has restored 3.
++    // write of 4, pause with both ingress enables off, must never land after
++    // the reset has restored 3.
+     core_side_access_across_reset(1'b1);
+     wait_ready("apb, after the short reset");
+     repeat (20) @(negedge apb_clk);
+@@ -1301,8 +1439,8 @@
+     bench_check(rdata === 32'd1 && !slverr, $sformatf("apb: STATUS reads 0x%08h in a core reset", rdata));
+     lahr_orb_tb.u_apb.read(CREDITS_ADDRESS, rdata, slverr);
+     bench_check(slverr && rdata === '0, $sformatf("apb: CREDITS0 in a core reset reads 0x%08h, apb_slverr %b", rdata, slverr));
+-    lahr_orb_tb.u_apb.write(CONTROL_ADDRESS, 32'd0, 4'b1111, slverr);
+-    bench_check(slverr, "apb: CONTROL write in a core reset without apb_slverr");
++    lahr_orb_tb.u_apb.write(CONTROL_ADDRESS, 32'd7, 4'b1111, slverr);
++    bench_check(slverr, "apb: CONTROL write of pause in a core reset without apb_slverr");
+     release_core_reset();
+     wait_ready("apb, after the held reset");
+     repeat (6) @(negedge apb_clk);
