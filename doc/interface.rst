@@ -410,7 +410,8 @@ Latency
 A message transferred in cycle *t* to an idle block, with credits available and
 no rule holding it, puts its first slot on the link ports in cycle *t* + 5. The
 data slot of an io request follows in *t* + 6. With contention or a held
-message the latency grows; it never exceeds 8 cycles without either.
+message the latency grows; it never exceeds 8 cycles without either. Cycles
+in which ``pause`` is 1 (release 2.2.1) are not counted.
 
 A held message is released as follows, when its channel holds a credit and no
 other message competes for the link:
@@ -459,7 +460,8 @@ ignored. An access to an unmapped address reads 0 and ends with
      - ``CONTROL``
      - core
      - RW
-     - bit 0: io ingress enable, bit 1: cache ingress enable; reset value 3
+     - bit 0: io ingress enable, bit 1: cache ingress enable, bit 2:
+       ``pause`` from release 2.2.1 (see `Link pause`_); reset value 3
    * - 0x010 + 4 *c*
      - ``CREDITS``\ *c*
      - core
@@ -492,6 +494,31 @@ with the core period. So software either polls ``STATUS`` until bit 0 reads
 0 or repeats an access that ended with ``apb_slverr``. Note that a ``STATUS``
 read in the first two ``apb_clk`` cycles after ``rst_n`` falls may still show
 0, so a poll that follows a short core reset starts after the third edge.
+
+Link pause
+~~~~~~~~~~
+
+From release 2.2.1, ``CONTROL`` bit 2 (``pause``) holds the link output
+without a reset, for link retraining. In release 2.2 the bit reads 0 and a
+write to it is ignored. While ``pause`` is 1:
+
+* No message is chosen. Slots already chosen still leave, and an io data
+  slot still follows its header.
+* Returns on ``link_credit_return`` are counted as usual, and ``CREDITS``\ *c*
+  shows them.
+* The mesh ports keep taking messages until a queue or a table side is full,
+  and its ready bit then falls as for any full queue.
+
+When ``pause`` returns to 0, the choice resumes where it stopped, in the
+same round-robin order and with the messages and credits that the pause
+left. The specification gives the cycle in which a write of ``pause`` first
+stops and first restarts the choice, counted from the core's acknowledge of
+the write. The acknowledge comes at least two ``apb_clk`` cycles before the
+write is answered, so once a write of 1 has been answered no slot is on the
+link until ``pause`` is written to 0.
+
+A core reset clears ``pause``, so ``CONTROL`` reads 3 after it. An APB
+reset leaves ``pause`` as it is.
 
 Register segment
 ~~~~~~~~~~~~~~~~
@@ -564,7 +591,8 @@ reset. In scan test (``test_mode`` high) the two synchronizing stages are bypass
        it ends. ``link_slot_valid`` is 0 and ``link_credit_init`` is 1 through
        the reset. An io request whose header slot has left may lose its data
        slot, and the link layer discards such a header once it sees
-       ``link_credit_init`` high. ``CONTROL`` returns to 3 and the counters to 0. A memory test
+       ``link_credit_init`` high. ``CONTROL`` returns to 3, with ``pause`` at 0,
+       and the counters to 0. A memory test
        run stops, ``done`` falls and the fail bits clear. APB accesses to
        core-side registers end with ``apb_slverr`` while it lasts, and
        ``STATUS`` bit 0 is 1.

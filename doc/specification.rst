@@ -364,6 +364,82 @@ empty, has no credit, or whose head is held by a wait. It takes a new choice
 every cycle except the one after an io header, which belongs to that
 request's data slot.
 
+Link pause
+~~~~~~~~~~
+
+Release 2.2.1 adds ``pause``, bit 2 of ``CONTROL``, so that software can
+hold the link output without a reset while the link retrains. In release
+2.2 the bit reads 0 and a write to it is ignored. The change is made in
+metal alone on release 2.2's database, so it is kept to two flops and a few
+gates. The APB side captures ``apb_wdata[2]`` beside the two control bits of
+a ``CONTROL`` write, the core side loads ``pause`` together with
+``io_enable`` and ``cache_enable`` when it serves that write, read data bit 2
+returns it, and one more term in the arbiter's choice enable blocks every
+grant while it is 1.
+
+While ``pause`` is 1 the arbiter grants nothing, and what it granted before
+still leaves. The data slot of an io request is issued from the
+data-pending state and not by a grant, so it still follows its header. Returns on
+``link_credit_return`` pass the credit port register and are counted as
+usual. The ingress units keep taking messages until a queue or a table side
+is full, and its ready then falls as for any full queue. Nothing else in the
+block changes, so when ``pause`` returns to 0 the arbiter takes up its round
+robin after the last channel that it granted, with the queues, waits and
+credits that the pause left, and messages leave in the order they would
+have taken without it.
+
+The core acknowledges a ``CONTROL`` write at the ``clk`` edge at which it
+loads ``pause``, and the grant is combinational from the registered bit.
+Counting as cycle 0 the first cycle in which the acknowledge is high, which
+begins at that edge, a write moves the grants and slots as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - cycle
+     - write of ``pause`` = 1
+     - write of ``pause`` = 0
+   * - -1
+     - the last cycle that may grant
+     - the last cycle without a grant
+   * - 0
+     - the first cycle without a grant
+     - the first cycle that may grant
+   * - 2
+     - the last first slot on the link, granted in cycle -1
+     -
+   * - 3
+     - the data slot of an io request granted in cycle -1, after which the
+       link stays idle
+     - the first slot on the link, granted in cycle 0
+
+Paused cycles do not count against the latency bound of 8 cycles. They run
+from cycle 0 of the write of 1 to cycle -1 of the write of 0 that ends the
+pause, and a message's bound is extended by the paused cycles since it
+could first leave.
+
+The acknowledge is not a port. When no synchronizer flop resolves late and
+the core side is armed, as it is from a few cycles after its reset flag
+falls, the core acknowledges at the third ``clk`` edge after the ``apb_clk``
+edge that raises the request, and ``apb_ready`` rises at the third
+``apb_clk`` edge after the acknowledge. Cycle 0 therefore follows from the
+``apb_clk`` edge three periods before the one that raises ``apb_ready``. In
+silicon either synchronizer may take one edge more.
+
+A core reset clears ``pause`` with the other control bits, so ``CONTROL``
+reads 3 after it and the block leaves the reset granting. A write made while
+the core is in reset ends with ``apb_slverr`` and never lands. An APB reset
+leaves ``pause`` as it leaves every core-side register.
+
+``pause`` is clocked by an ungated leaf of ``clk``, as ``io_enable`` is. The
+gates of the registers beside it would keep a stale value. The gate of
+``core_read_data`` is shut through a core reset, so a reset would not clear
+``pause``, and the gate of ``slot_count`` is shut while no slot moves, so a
+write of 0 during a pause would be acknowledged and never land. The
+APB-side bit joins the request fields behind their gate, which opens
+whenever they load, and joins the qualified crossing of the control value.
+
 Clocks and resets
 -----------------
 
@@ -454,7 +530,8 @@ clock in this release.
        reaches its registers only about 540 ps into the cycle in the same
        synthesized timing
    * - ``posted_has_data`` and one-bit control flops (``busy``, ``ready``,
-       ``io_enable``, the pending and armed flags)
+       ``io_enable``, the pending and armed flags, and ``pause`` from
+       release 2.2.1, see Link pause)
      - fewer than 4 flops load on one enable
    * - memory test sequencer, settle counter and fail bits
      - their loads are nested in the sequencer's states, and the unit is
@@ -523,7 +600,8 @@ block each reset works as follows.
 
 A core reset (``rst_n``) clears the queues, the table, every wait, the
 arbiter, the slot register and the credit counters, and all messages in the
-block are lost. The memory test select is cleared, the settle counter reloads
+block are lost. ``CONTROL`` returns to 3, which in release 2.2.1 ends a
+pause. The memory test select is cleared, the settle counter reloads
 8, and a run in progress stops. The start detector is disarmed until it sees
 the synchronized start bit low. The APB side sees the core-in-reset flag
 through its own reset synchronizer and ends any pending or new core-side
