@@ -379,9 +379,9 @@ grant while it is 1.
 
 While ``pause`` is 1 the arbiter grants nothing, and what it granted before
 still leaves. The data slot of an io request is issued from the
-data-pending state and not by a grant, so it still follows its header. Returns on
-``link_credit_return`` pass the credit port register and are counted as
-usual. The ingress units keep taking messages until a queue or a table side
+data-pending state and not by a grant, so it still follows its header.
+Returns on ``link_credit_return`` pass the credit port register and are
+counted as usual. The ingress units keep taking messages until a queue or a table side
 is full, and its ready then falls as for any full queue. Nothing else in the
 block changes, so when ``pause`` returns to 0 the arbiter takes up its round
 robin after the last channel that it granted, with the queues, waits and
