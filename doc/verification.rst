@@ -399,6 +399,101 @@ with the spares in them. What is new is checked in the layout:
        design flop from a group against the specification, with the bad
        cases listed above
 
+Release 2.2.1
+-------------
+
+Release 2.2.1 adds ``pause`` (``CONTROL`` bit 2). Its RTL and bench change
+is the patch in ``eco/``, applied to a copy of release 2.2's sources, so
+main's RTL and the locked bench stay as they are. The bench keeps its twelve
+runs, and the pause checks go into four of them.
+
+The reference model learns ``pause`` from the APB port. It needs the cycle
+of the core's acknowledge, which is no port, so it takes it from the
+handshake timing that the specification gives and the ``apb_clk`` edge at
+which the write is answered. From a ``CONTROL`` write's setup phase to its
+answer the timing checks wait and the first slots are kept, to be checked
+once the acknowledge is known. It then reports a fault for
+
+* a first slot granted in a paused cycle, that is three cycles or more after
+  the acknowledge of a write of 1 and less than three after that of the
+  write of 0,
+* a first slot after a pause on another channel than the one that round
+  robin gives after the last channel granted, among those whose head was
+  there, held by no rule and had its credit in the cycle that granting
+  resumed,
+* a wait on an idle link above 8 cycles, with the paused cycles left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - pause checks
+   * - ``+test=credits``
+     - a pause of a full link, whose last slot leaves two or three cycles
+       after the acknowledge; returns while paused, read in ``CREDITS``;
+       every queue and table side full and every ready bit low; ``pause``
+       written to 0 with no slot moving for over a thousand cycles, the
+       first slot three cycles after the acknowledge, every message out in
+       the model's order
+   * - ``+test=reset_core``
+     - a core reset during a pause with the mesh still offering, an access
+       to ``CONTROL`` in the first cycle after it ends (``apb_slverr`` or
+       3), full-rate traffic afterwards and ``CONTROL`` reading 3
+   * - ``+test=reset_apb``
+     - an APB reset during a pause with a read of ``CONTROL`` pending, the
+       first access after it reading 7, nothing sent until ``pause`` is
+       written to 0, then a resume as in the credits run
+   * - ``+test=apb``
+     - ``CONTROL`` written and read back at 0 to 7 with messages offered at
+       each value, which wait in the pause and leave after the resume; a
+       write without byte 0 that leaves ``pause`` alone; a write of 4
+       across a 4-cycle core reset and a write of 7 during a core reset,
+       both ending with ``apb_slverr`` and never landing
+
+The workload run is unchanged and measures the slot rate with ``pause`` at 0.
+
+Each broken copy below was made from the patched copy outside the
+repository and run through all twelve runs in the simulator and in
+Verilator. The patched copy itself passes all twelve in both, and every
+broken copy fails the same runs in both, except where the table says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - broken copy
+     - runs that failed
+     - first fault
+   * - the arbiter ignores ``pause``
+     - credits, reset_core, reset_apb, apb
+     - a first slot granted while ``pause`` is 1
+   * - ``pause`` not cleared by a core reset
+     - reset_core, apb, and in the simulator, where the flop starts unknown,
+       every run but bist_faults
+     - the link idle while messages wait after the reset, ``CONTROL``
+       reading 7 (in the simulator mesh ready unknown)
+   * - ``pause`` behind the gate of ``core_read_data`` (K3)
+     - reset_core
+     - the link idle after a core reset in a pause, ``CONTROL`` reading 7
+   * - ``pause`` behind a gate on a moving slot, as that of ``slot_count``
+       (K3)
+     - credits, reset_apb, apb
+     - a write of 0 in a pause that never lands, a write of 4 on an idle
+       link that never lands
+   * - read data bit 2 stuck at 0
+     - apb, reset_apb
+     - ``CONTROL`` reading 0 for 4, and 3 for 7
+   * - the grant blocked one cycle late
+     - credits, reset_core, reset_apb, apb
+     - a first slot granted in the acknowledge's first cycle
+   * - the grant blocked one cycle early
+     - credits, reset_apb, apb
+     - the first slot after a resume two cycles after the acknowledge, and
+       in Verilator's credits run the last slot before a pause one cycle
+       early
+
 What is not covered
 -------------------
 
@@ -415,6 +510,12 @@ What is not covered
   fault that the bench plants.
 * Spare cells in use. Release 2.2 only places and ties them; the first
   change that uses them is release 2.2.1's.
+* A pause write served late, right after a core reset. The reference model
+  places the acknowledge by the handshake timing of an armed core side, so
+  the runs write ``pause`` only once the core serves at once.
+* The end of a pause when the cycle before the acknowledge's first is the
+  data cycle of an io request. A grant blocked one cycle early then leaves
+  the same slots, so only the resume shows it.
 * Table depths other than the one in the RTL. The bench and the models run
   at one depth each.
 * The neighbours' timing, the chip's clock balance and the chip's share of
