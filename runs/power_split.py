@@ -9,7 +9,7 @@ import sys
 from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "signoff", "checks"))
-from spare_table import exempt, read_spares  # noqa: E402
+from spare_table import exempt, read_spares, used  # noqa: E402
 
 SPEC_MACRO_MW = 2.85
 RUNS = ["workload", "idle"]
@@ -414,7 +414,8 @@ if not faults:
     _, faults = exempt(spare_rows, masters, {})
 if faults:
     fail(faults[0])
-spares = set(spare_rows)
+# An ECO's used spares are design cells
+spares = set(spare_rows) - set(used(spare_rows))
 unit_names = UNITS + [SPARE_UNIT] if spares else UNITS
 domain, gated, clock_cells, above = clock_tree(masters, connections, spares)
 gate_class = gate_classes(masters, gated)
