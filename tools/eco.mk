@@ -52,14 +52,18 @@ eco-gds: eco-layout
 	$(call run_stage,$(ECO_DIR)/final/lahr_orb.gds,$(ECO_DIR)/final/lahr_orb.def flow/settings.tcl flow/gds_fixed_stamps.py,$(call merge_gds,$(ECO_DIR)/final),$(ECO_LOGS)/gds.log)
 
 # The routed netlist of the ECO against the synthesized patched copy, scan
-# held off; and against release 2.2's synthesized netlist, which must differ
+# held off; and a copy of it with an inverter at one output port, which must
+# be found to differ
 ECO_EQ_DIR = $(realpath build)/eco/eqcheck
 
-# eco_equivalence NAME, GOLDEN: runs the check in ECO_EQ_DIR/NAME
+ECO_EQ_PORT := link_credit_init
+
+# eco_equivalence NAME, CANDIDATE: the check of CANDIDATE against the
+# synthesized copy, in ECO_EQ_DIR/NAME
 define eco_equivalence
 rm -rf $(ECO_EQ_DIR)/$(1) && mkdir -p $(ECO_EQ_DIR)/$(1)/in
-python3 tools/eqcheck_netlist.py $(2) $(ECO_EQ_DIR)/$(1)/in/golden.v scan_out
-python3 tools/eqcheck_netlist.py $(ECO_DIR)/final/lahr_orb.v $(ECO_EQ_DIR)/$(1)/in/lahr_orb.v scan_out
+python3 tools/eqcheck_netlist.py $(ECO_DIR)/synth/lahr_orb.v $(ECO_EQ_DIR)/$(1)/in/golden.v scan_out
+python3 tools/eqcheck_netlist.py $(2) $(ECO_EQ_DIR)/$(1)/in/lahr_orb.v scan_out
 { echo "input_paths:"; \
   echo "  - ['in/golden.v']"; \
   echo "  - ['in/lahr_orb.v']"; \
@@ -80,15 +84,16 @@ python3 tools/eqcheck_netlist.py $(ECO_DIR)/final/lahr_orb.v $(ECO_EQ_DIR)/$(1)/
 endef
 
 eco-equivalence: eco-synth eco-layout
-	@$(call eco_equivalence,copy,$(ECO_DIR)/synth/lahr_orb.v)
+	@$(call eco_equivalence,copy,$(ECO_DIR)/final/lahr_orb.v)
 	@cd $(ECO_EQ_DIR)/copy && start=$$(date +%s) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 		echo "wall $$(( $$(date +%s) - start )) s" >> eqcheck.log; cp eqcheck.log $(CURDIR)/$(ECO_LOGS)/eqcheck.log; \
 		grep -E "Verdict|wall" eqcheck.log; exit $$status
-	@$(call eco_equivalence,release_2_2,$(ECO_START)/synth/lahr_orb.v)
-	@cd $(ECO_EQ_DIR)/release_2_2 && start=$$(date +%s) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
-		echo "wall $$(( $$(date +%s) - start )) s" >> eqcheck.log; cp eqcheck.log $(CURDIR)/$(ECO_LOGS)/eqcheck_release_2_2.log; \
-		if [ $$status = 1 ]; then grep -E "Verdict" eqcheck.log | sed 's/$$/ (release 2.2 against the ECO, as expected)/'; \
-		else grep -E "Verdict|wall" eqcheck.log; echo "release 2.2's netlist was not found to differ from the ECO's"; exit 1; fi
+	@python3 eco/port_inverter.py $(ECO_DIR)/final/lahr_orb.v $(ECO_DIR)/final_inverted.v --port $(ECO_EQ_PORT)
+	@$(call eco_equivalence,inverted,$(ECO_DIR)/final_inverted.v)
+	@cd $(ECO_EQ_DIR)/inverted && start=$$(date +%s) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+		echo "wall $$(( $$(date +%s) - start )) s" >> eqcheck.log; cp eqcheck.log $(CURDIR)/$(ECO_LOGS)/eqcheck_inverted.log; \
+		if [ $$status = 1 ]; then grep -E "Verdict" eqcheck.log | sed 's/$$/ (inverter at $(ECO_EQ_PORT), as expected)/'; \
+		else grep -E "Verdict|wall" eqcheck.log; echo "the netlist with an inverter at $(ECO_EQ_PORT) was not found to differ"; exit 1; fi
 
 # What changed, from the DEFs before and after, must be what the ECO script
 # lists, and M6 to M9 with the vias above M5 must be as they were. A change
