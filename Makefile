@@ -327,9 +327,14 @@ function:
 lock:
 	signoff lock
 
+# The same on release 2.2.1's patched copy, with the pause checks
+.PHONY: function-eco
+function-eco: eco-source
+	signoff run $(ECO_CONFIG) --only design,bench,mutants,coverage -j $(THREADS) --out build/ci/function_eco
+
 # The test command of CI. Every step runs; the last line counts them. The
-# release rebuilds run outside it.
-CI_STEPS = function ci-flow
+# release rebuilds, and with them the ECO's layout, run outside it.
+CI_STEPS = function function-eco ci-flow
 
 .PHONY: ci
 ci:
