@@ -106,6 +106,9 @@ eco: eco-synth eco-gds eco-equivalence
 		|| { tail $(ECO_LOGS)/def_diff.log; exit 1; }
 	python3 eco/check_changes.py --diff $(ECO_DIR)/def_diff.json --eco $(ECO_DIR)
 	python3 eco/upper_layers.py $(ECO_START)/final/lahr_orb.def $(ECO_DIR)/final/lahr_orb.def
+	@cmp -s $(ECO_DIR)/spares.csv releases/spares_2.2.1.csv || { diff $(ECO_DIR)/spares.csv releases/spares_2.2.1.csv | head -5; \
+		echo "the ECO's spare table is not releases/spares_2.2.1.csv"; exit 1; }
+	@echo "spare table: $$(grep -c ',eco$$' $(ECO_DIR)/spares.csv) spares used, as releases/spares_2.2.1.csv lists them"
 	@rm -rf $(ECO_CASES) && mkdir -p $(ECO_CASES)/lists && \
 	cp $(ECO_DIR)/trimmed_nets.txt $(ECO_CASES)/lists/ && \
 	awk 'BEGIN { FS = "\t" } $$2 != "new" && !dropped { dropped = 1; next } { print }' $(ECO_DIR)/changed_nets.txt > $(ECO_CASES)/lists/changed_nets.txt; \
