@@ -448,8 +448,8 @@ Releases 2.2 and 2.2.1: spare cells and a metal-only change
 
 The review of the plan for the spare cells of release 2.2 and the link
 pause of release 2.2.1 found five faults before the first run. K3 to K5
-concern the metal-only change itself and are covered in release 2.2.1,
-which has not been run yet.
+concern the metal-only change itself and are covered in release 2.2.1
+(runs r23 and r24).
 
 .. list-table::
    :header-rows: 1
@@ -490,9 +490,12 @@ which has not been run yet.
      - An ECO flop takes a leaf whose gate opens whenever it loads or
        resets: ``pause`` an ungated leaf of ``clk``, the APB-side bit the
        gate of the request fields.
-     - release 2.2.1's bench (core reset during a pause, resume while paused
-       and idle), its gate-level runs from all ones and its equivalence; not
-       yet run
+     - release 2.2.1's bench: ``reset_core`` resets the core in a pause and
+       reads ``CONTROL`` as 3, ``credits`` writes ``pause`` = 0 with no slot
+       moving; copies with ``pause`` on either gate fail those runs (the
+       verification plan's Release 2.2.1); the gate-level runs from random
+       starts and all ones, and the equivalence of the routed netlist with
+       the synthesized copy, in r23 and r24
    * - K4
      - ``apb_wdata[2]`` is unread in release 2.2 and has no port buffer, and
        the matching paths of bits 0 and 1 were the worst hold paths of
@@ -503,8 +506,10 @@ which has not been run yet.
        release 2.2), one spare ``BUFx2`` as the port buffer and one kept for
        hold, and hold at FF read on the ECO's extracted routes before
        sign-off.
-     - the spare grid of r20 for the groups; release 2.2.1's electrical check
-       and hold at FF; not yet run
+     - the spare grid of r20 for the groups; in r23 and r24 group 40's two
+       ``BUFx2`` in series (the pin is at the north-west corner, 13 um from
+       the group), the sign-off's electrical check, and hold at FF of +12.1
+       ps on the ECO's extracted routes
    * - K5
      - An incremental route of the changed nets with M6 to M9 frozen moves
        neighbours and clock trunks, and lowering the top layer stops at old
@@ -513,5 +518,7 @@ which has not been run yet.
      - The changed nets are routed in a scratch session from release 2.2's
        DEF with every other net special, on M2 to M5, and spliced into the
        patched DEF; the M6 to M9 shapes are compared before sign-off.
-     - release 2.2.1's ``[frozen]`` layers and its route record; not yet
-       run
+     - r23's route record (36 nets on M2 to M5, 0 router violations,
+       ``check_wiring`` 0, one net trimmed with its upper wires kept), the
+       comparison of 43,592 upper shapes by ``eco/upper_layers.py``, and
+       the ``[frozen]`` layers of release 2.2.1's sign-off in r23 and r24

@@ -1,16 +1,19 @@
 Lahr-ORB integration notes
 ==========================
 
-These notes are those of release 2.2, the 1.2 GHz grade with clock gates on
-the registers that load rarely and spare cells in its base layers (run
-r22), which is the release to integrate. Its interface is release 2.1's
-and release 2.0.1's: the same ports, pins, registers, budgets and function,
-cycle for cycle at the ports. Its GDS, abstract and timing views are new,
-and a chip that used release 2.1 swaps them. Release 2.1 (run r19) stays
-signed off with its own views. Release 2.0.1 is release 2.0's layout signed off under the
-corrected bench (run r15), with views byte for byte release 2.0's. Where
-releases 1.0 and 1.1 (1.0625 GHz) differ, the section Grades below says
-how.
+These notes are those of release 2.2.1, release 2.2 with the link pause
+(``CONTROL`` bit 2) added as a change of the metal and via masks up to M5
+(run r24), which is the release to integrate. Its ports, pins, budgets and
+base layers are release 2.2's, and its function is release 2.2's with
+``pause`` at 0 (Release 2.2.1 below). Release 2.2, the 1.2 GHz grade with
+clock gates on the registers that load rarely and spare cells in its base
+layers (run r22), stays signed off with its own views. Its interface is
+release 2.1's and release 2.0.1's: the same ports, pins, registers, budgets
+and function, cycle for cycle at the ports. Release 2.1 (run r19) stays
+signed off with its own views. Release 2.0.1 is release 2.0's layout signed
+off under the corrected bench (run r15), with views byte for byte release
+2.0's. Where releases 1.0 and 1.1 (1.0625 GHz) differ, the section Grades
+below says how.
 
 Lahr-ORB sits in a 4:1 strip between the mesh stop on its north edge and the
 link layer on its south edge, one instance per x16 CXL port. It is a flat
@@ -372,6 +375,10 @@ A metal-only change uses them as follows:
    such as ``apb_wdata[2]``, has no port buffer, and a spare ``BUFx2`` of the
    west end becomes one.
 
+Release 2.2.1 is such a change (``eco/``, run r23). It used 14 spares of
+groups 06, 16, 17 and 40 and left 882, of which 110 are flops, for a later
+one.
+
 Power
 -----
 
@@ -466,20 +473,50 @@ inside the block keeps +9.2 ps. The workload draws 93.27 mW and the block
 idles at 12.62 mW besides the macros' flat figure, both up on release 2.1
 by the larger buffers of the new tree.
 
+Release 2.2.1
+~~~~~~~~~~~~~
+
+Release 2.2.1 takes release 2.2's place with new masks for M1 to M5 and
+the vias V1 to V4 alone. Every cell, the fill, the ports, pins, pin order,
+outline, and every shape of M6 to M9 and of the vias above M5 are release
+2.2's, as the sign-off's frozen check and ``eco/upper_layers.py`` compare
+with release 2.2's rebuilt final DEF. The change connects 14 of the spare
+cells (the ECO record of run r23 lists them): two spare flops become the
+APB side's copy of ``pause`` and ``pause`` itself, and the gates around
+them load it, return it in ``CONTROL`` bit 2 and block the arbiter's choice
+while it is 1. ``apb_wdata[2]``, which release 2.2 did not read, now has a
+spare ``BUFx2`` as its port buffer.
+
+Software sees a new read-write bit, ``CONTROL`` bit 2, with reset value 0
+(Link pause in the Lahr-ORB interface). With ``pause`` at 0 the block
+behaves cycle for cycle as release 2.2 at every port. A chip whose software
+never writes the bit needs nothing more. Where it pauses the link, the mesh
+side backs up through the ready outputs, and the link sees no slot until
+``pause`` is written to 0.
+
+The scan chains keep their count of 20. Chain 1 (``apb_clk``) grows from 48
+to 49 flops and chain 10 (``clk``) from 505 to 506, and the chain file of
+release 2.2.1 lists both new flops under their spare names. The timing views
+are new, because the changed nets moved the worst paths: the ECO's new paths
+and figures are in its record and in the README's targets table.
+
 Release 2.0 (commit bdc768d) is not signed off, because its locked bench
 raced the asynchronous ``apb_clk`` after a core reset; release 2.0.1 has the
-same layout and views and is signed off. Releases 1.0, 1.1, 2.0.1, 2.1 and
-2.2 are rebuilt from their own commits (``make release-1.0``, ``make
-release-1.1``, ``make release-2.0.1``, ``make release-2.1``, ``make
-release-2.2``), each checked against the SHA-256 of its final DEF recorded
-in ``releases/``.
+same layout and views and is signed off. Releases 1.0, 1.1, 2.0.1, 2.1,
+2.2 and 2.2.1 are rebuilt from their own commits (``make release-1.0``,
+``make release-1.1``, ``make release-2.0.1``, ``make release-2.1``, ``make
+release-2.2``, ``make release-2.2.1``), each checked against the SHA-256 of
+its final DEF recorded in ``releases/``. ``make release-2.2.1`` rebuilds
+release 2.2 first and starts the ECO from its checked final database.
 
 Hand-off views
 --------------
 
 Every view is built from a clean checkout by ``make views`` (which
 ``make signoff`` runs after the sign-off) into ``build/lahr_orb/final/``, and
-is read back there by a check of its own.
+is read back there by a check of its own. Release 2.2.1's views are built by
+the same recipes in a second make whose build folder is the ECO's
+(``make signoff-eco``), into ``build/eco/final/``, and read back there.
 
 .. list-table::
    :header-rows: 1
@@ -504,10 +541,12 @@ is read back there by a check of its own.
      - ``make views``
      - a walk of the netlist from each ``scan_in``
    * - spare table (release 2.2 on)
-     - ``releases/spares_2.2.csv``, committed
-     - the spare stage
+     - ``releases/spares_2.2.csv``, committed; release 2.2.1's
+       ``build/eco/spares.csv`` marks the 14 spares that it uses
+     - the spare stage; the ECO's last step
      - ``make check-spare-table`` against the build's table; the check
-       after every later stage against the database
+       after every later stage against the database; the scan checks of
+       release 2.2.1, which hold the used spares as design cells
    * - block abstract (LEF)
      - ``lahr_orb.lef``
      - ``make views``

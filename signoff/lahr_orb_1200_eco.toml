@@ -37,6 +37,13 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The nets that the ECO's lists give: 14 new, 22 rewired and routed again,
+# and bist_mode's net trimmed at the two pins that it gives up
+[[goal]]
+figure = "nets_rerouted"
+min = 37
+max = 37
+
 # No macro clock edge or enable while test_mode is 1 in the bench (release
 # 1.1's gain, kept)
 [[goal]]
