@@ -141,12 +141,15 @@ watch[("clk", "value")] = (clock_id, 1)
 
 buses = [key for key in watch if key[1] in HELD]
 # Every flop's output, grouped by the register it implements: a bank is the
-# register's name without its last bit index and the synthesis suffix.
+# register's name without its last bit index and the synthesis suffix. A
+# spare flop that an ECO connected keeps its spare name, its own bank.
 bank_of_id = {}
 for (below, name), (ident, width) in variables.items():
     if name == "QN" and "$_" in below and "." not in below.split("$_")[1]:
         register = below.split("$_")[0]
         bank_of_id[ident] = re.sub(r"\[\d+\]$", "", register)
+    elif name == "QN" and re.fullmatch(r"spare_\d+_SDF\w+_\d+", below):
+        bank_of_id[ident] = below
 bank_bits = defaultdict(int)
 for bank in bank_of_id.values():
     bank_bits[bank] += 1
