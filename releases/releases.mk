@@ -19,7 +19,7 @@ release_commit_2.2 := bfff4f1c491c6737d592c2f680dcf13c348299a2
 release_target_2.2 := gds
 # Release 2.2.1 is an ECO on release 2.2's routed database, which is rebuilt
 # here first and handed to the ECO's own make as its start
-release_commit_2.2.1 := 0000000000000000000000000000000000000000
+release_commit_2.2.1 := b4e06efaf8bc51610dc9fe01fadeeebbb00914ee
 release_target_2.2.1 := eco-gds
 release_deps_2.2.1 := release-2.2
 release_args_2.2.1 := ECO_START=$(CURDIR)/build/release-2.2/src/build/lahr_orb
