@@ -241,3 +241,23 @@ Stages that a run did not reach are marked n/r.
      - 0
      - 42,599 (896 spares)
      - 6,938
+   * - `r23 <r23_eco_2_2_1.rst>`_
+     - 7068785 to b4e06ef
+     - release 2.2.1's ECO on release 2.2's routed database in a working build: 14 spares connected, 36 nets routed on M2 to M5 and one trimmed, frozen layers equal; partial sign-offs passing every check run, 93.28 mW, idle 12.62 mW
+     - +38.3 / +38.3 (sign-off, extracted)
+     - 0
+     - +9.2 at FF
+     - none
+     - 0 (router and check_drc)
+     - 42,599 (882 spares left)
+     - 6,938
+   * - `r24 <r24_release_2_2_1.rst>`_
+     - b4e06ef
+     - release 2.2.1: make signoff from a clean clone SIGNOFF PASS for release 2.2 and for the ECO, release run of the ECO's configuration SIGNOFF PASS
+     - +38.3 / +38.3 (sign-off, extracted)
+     - 0
+     - +9.2 at FF
+     - none
+     - 0
+     - 42,599 (882 spares left)
+     - 6,938

@@ -30,6 +30,22 @@ lahr_orb_1200,setup_slack_ns,0.0515
 lahr_orb_1200,synth_cells,29928
 lahr_orb_1200,timed_endpoints,60751
 lahr_orb_1200,wire_length_um,328544
+lahr_orb_1200_eco,bench_bist_cycles,1633
+lahr_orb_1200_eco,bench_macro_test_mode_events,0
+lahr_orb_1200_eco,bench_slots_per_cycle,1
+lahr_orb_1200_eco,cell_area_um2,6938.04
+lahr_orb_1200_eco,core_area_um2,20477.6
+lahr_orb_1200_eco,die_area_um2,21255
+lahr_orb_1200_eco,excepted_endpoints,720
+lahr_orb_1200_eco,exceptions,22
+lahr_orb_1200_eco,hold_slack_ns,0.009209
+lahr_orb_1200_eco,max_delays_ns,0.833
+lahr_orb_1200_eco,period_ns,0.833
+lahr_orb_1200_eco,power_mw,93.2774
+lahr_orb_1200_eco,setup_slack_ns,0.038329
+lahr_orb_1200_eco,synth_cells,29964
+lahr_orb_1200_eco,timed_endpoints,60763
+lahr_orb_1200_eco,wire_length_um,329042
 lahr_orb_eco,bench_bist_cycles,1445
 lahr_orb_eco,bench_macro_test_mode_events,0
 lahr_orb_eco,bench_slots_per_cycle,1

@@ -8,21 +8,54 @@ per cycle with credits per channel. It is one flat ASAP7 block of about 29,900 s
 cells after synthesis (about 42,600 placed, with clock, port and hold
 buffers and 896 spare cells) and 20 two-port register-file macros, with an APB register port, a
 March C- memory test started through an IEEE 1149.1 test-data register
-segment, and full scan in 20 chains. Release 2.2, which main now builds,
-is the 1.2 GHz grade with clock gates on the registers that load rarely and
-56 groups of spare cells in its base layers for metal-only changes, and
-runs its core clock at 833 ps; releases 1.0 and 1.1 run it at 1.0625 GHz
-(941 ps) in the same outline and pins.
+segment, and full scan in 20 chains. Release 2.2, which main's flow
+builds, is the 1.2 GHz grade with clock gates on the registers that load
+rarely and 56 groups of spare cells in its base layers for metal-only
+changes, and runs its core clock at 833 ps. Release 2.2.1, the newest,
+adds a link pause (`CONTROL` bit 2) to it as such a change, made by
+`make eco` on release 2.2's routed database. Releases 1.0 and 1.1 run the
+core at 1.0625 GHz (941 ps) in the same outline and pins.
+
+![Changed wiring of release 2.2.1, run r23](doc/images/lahr_orb_eco_2_2_1.png)
+
+The first picture is release 2.2.1's change, drawn from its DEF comparison
+in run r23: the macros in grey, the 14 spares that it connected in black,
+and the new wires of its 37 changed nets in red, all on M2 to M5.
+
+**Release 2.2.1 is commit b4e06ef, and it is signed off** (run r24,
+`runs/r24_release_2_2_1.rst`; the ECO in `runs/r23_eco_2_2_1.rst`). From
+a clean clone of that commit, an empty `build/` and an empty `HOME`, `make
+signoff RUN=r24 SIGNOFF_ARGS=--record` rebuilt release 1.1, signed off
+release 2.2 as below, rebuilt release 2.2 from its own commit, made the ECO
+on its checked routed database, and the sign-off of
+`signoff/lahr_orb_1200_eco.toml` ended **SIGNOFF PASS** with nothing
+pending. Its frozen check holds every cell and fill, the ports, pins, pin
+order and outline, and every shape of M6 to M9 and of the vias above M5 to
+release 2.2's rebuilt final DEF. The ECO's own checks, the hand-off views
+with their read-backs, the power split and its idle check passed, and the
+release run of the ECO's configuration ended **SIGNOFF PASS**.
+
+`pause` (read-write, reset value 0, cleared by a core reset) stops the
+arbiter's choice while it is 1: slots already chosen still leave, returned
+credits are counted, and the mesh side backs up through the ready outputs
+once the queues fill (Link pause in the interface; the cycles from the
+core's acknowledge of the write are in the specification). With `pause`
+at 0 the block is release 2.2 cycle for cycle. The change uses 14 of the
+896 spares (two `SDFHx1`, now in chains 1 and 10, and twelve gates and
+buffers), adds, moves or resizes no cell, keeps the fill, and routes 36
+nets on M2 to M5 (614 um); one more net gives up two pins with its upper
+wires kept. The masks that change are M1 (via pads), V1 to V4 and M2 to
+M5. The routed netlist is proved equal to the synthesized patched copy.
 
 ![Final layout of release 2.2, run r22](doc/images/lahr_orb_1200.png)
 
-The picture is the final database of run r22, cells and macros only: the 20
+The next picture is the final database of run r22, cells and macros only: the 20
 macros stand in one row of facing pairs across the middle of the 4:1 strip,
 with the mesh ports on the north edge and the link ports on the south edge.
 
 ![Spare groups of release 2.2, run r22](doc/images/spares_2_2.png)
 
-The second picture marks the 56 spare groups in red over the macros (blue)
+The third picture marks the 56 spare groups in red over the macros (blue)
 and the design's flops (grey) of r22's detailed placement.
 
 **Release 2.2 is commit bfff4f1, and it is signed off** (run r22,
@@ -90,15 +123,34 @@ layout.
 macros held idle in scan test, made as an ECO on release 1.0's routed
 database; SIGNOFF PASS in `make signoff` and the release run. **Release 1.0
 is commit 15af21a** (run r08, `runs/r08_release.rst`). `make release-1.0`,
-`make release-1.1`, `make release-2.0.1`, `make release-2.1` and `make
-release-2.2` export each release's own commit into
+`make release-1.1`, `make release-2.0.1`, `make release-2.1`, `make
+release-2.2` and `make release-2.2.1` export each release's own commit into
 `build/release-VERSION/src`, build it there with that commit's make
 (8 threads), and check its final DEF against the SHA-256 recorded in
 `releases/` (release 1.0 `493e04ba...`, release 1.1 `2fb93559...`, release
 2.0.1 `bdcd4ef1...`, release 2.1 `da97c4b5...`, release 2.2
-`6e89fb8e...`). A clone without those commits stops with a plain message.
+`6e89fb8e...`, release 2.2.1 `69658840...`). Release 2.2.1's rebuild
+rebuilds release 2.2 first and starts the ECO from it. A clone without
+those commits stops with a plain message.
 
-## Targets
+## Targets of release 2.2.1
+
+Measured on release 2.2.1's final routed database by the sign-off of
+`signoff/lahr_orb_1200_eco.toml` in its release run (run r24, commit
+b4e06ef) unless the row says otherwise, against release 2.2 (run r22).
+
+| target | specification | measured | run |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS of the ECO's configuration in `make signoff` and in the release run, nothing pending | SIGNOFF PASS in both, nothing pending | r24 |
+| metal-only | base layers, ports, pins, pin order, outline, and M6 to M9 with the vias above M5 as release 2.2's | frozen check 13 of 13 against release 2.2's rebuilt final DEF; 0 cells added, removed, moved or resized; 43,592 upper shapes equal net by net (`eco/upper_layers.py`) | r24 |
+| function | the pause tests pass on the RTL copy and both netlists; mutants and coverage at the grade's bars; the routed netlist equal to the synthesized copy | 12 of 12 runs with the pause checks on the RTL and, from random starts and all ones, on both netlists; 100% of lines and branches; 29 of 30 mutants and, in the control draw, 18 of 20 in `make signoff` (with the table walk bench) and 17 of 20 by the design's bench alone; equivalence proved in `make eco` (20 s) and by the sign-off | r24 |
+| timing | every mode and corner met at 833 ps, hold at FF included | setup +38.3 ps at SS, +186.0 at TT, +248.9 at FF (release 2.2: +51.5, +185.8, +249.6); hold +34.1 ps at SS and +9.2 at FF (+34.8, +9.2); the worst path now runs from `bist_mode` through the ECO's grant gate | r24 |
+| new paths | met at SS and FF | least setup +22.4 ps at SS (flow report), hold of `apb_wdata[2]` into its new flop +12.1 ps at FF on the extracted routes | r23 |
+| power | at most 95.0 mW on the workload; idle at most 13.0 mW | 93.28 mW (release 2.2: 93.27); idle 12.62 mW | r24 |
+| scan | 20 chains, none over 600, every design flop chained with the two new flops, scan shift passing | 20 chains (25, 49, 18 of clk at 505 and one at 506), 9,165 flops, both used spare flops chained, 110 spare flops in none; the shift of all 20 chains passes with the macros idle | r24 |
+| DRC | every window the ECO's wiring touches drawn | see r24's record: the draws reached part of the 44 touched windows | r24 |
+
+## Targets of release 2.2
 
 Measured by the sign-off on the final routed database of release 2.2 in
 its release run (run r22, commit bfff4f1) unless the row says otherwise,
@@ -166,7 +218,7 @@ when it is missing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (about 9 minutes on 8 threads; 547 s on a clean clone of 1b5dac0): the function checks of `signoff/lahr_orb_1200.toml` (lock, design, bench with the table walk, mutants, coverage), and the flow at 833 ps through global placement, the chain stitch and the spare stage with its checks (constraints, floorplan and scan targets with the spares, the spare table, reset reach, scan pattern with idle macros, four-state reset, equivalence, the early sign-off) |
+| `make ci` | the test command of CI: the function checks of `signoff/lahr_orb_1200.toml` (lock, design, bench with the table walk, mutants, coverage), the same of release 2.2.1's patched copy under `signoff/lahr_orb_1200_eco.toml` (design, bench with the pause checks, mutants, coverage), and the flow at 833 ps through global placement, the chain stitch and the spare stage with its checks (constraints, floorplan and scan targets with the spares, the spare table, reset reach, scan pattern with idle macros, four-state reset, equivalence, the early sign-off) |
 | `make bench` | every bench run in the four-state simulator and in Verilator |
 | `make lock` | the sign-off's lock check alone |
 | `make power` | the power split of the final database on release 2.0's workload and with the block idle, by unit, clock class and macro, with the reductions it points to (`runs/r14_power_tables.rst`, outside CI, about 8 minutes on 4 threads); `make signoff-power` runs the sign-off's power check alone |
@@ -176,9 +228,10 @@ when it is missing.
 | `make synth`, `make floorplan`, `make place` | synthesis and the layout stages at 833 ps, each redone when its inputs change |
 | `make stage-paths TIMING_STAGE=... RUN=...` | worst paths and path classes of a layout stage in every mode and corner |
 | `make route`, `make gds` | clock trees, repair, routing and fill, with timing reports of every mode at SS and FF; the final GDS |
-| `make release-1.0`, `make release-1.1`, `make release-2.0.1`, `make release-2.1`, `make release-2.2` | a release rebuilt from its own commit in `build/release-VERSION/src`, its final DEF checked against `releases/` (outside CI) |
+| `make release-1.0`, `make release-1.1`, `make release-2.0.1`, `make release-2.1`, `make release-2.2`, `make release-2.2.1` | a release rebuilt from its own commit in `build/release-VERSION/src`, its final DEF checked against `releases/` (outside CI); 2.2.1 rebuilds release 2.2 first |
+| `make eco` | release 2.2.1's ECO in `build/eco`: `make release-2.2` for the start, the patched copy (`eco/change.patch`) and its synthesis, the connections on the spares, the trim, the scratch route on M2 to M5 and the splice, the GDS, the equivalence of the routed netlist with the synthesized copy, the change, spare table and frozen layer comparisons, each with a bad case, and the ECO's picture (about 2 minutes after release 2.2) |
 | `make check-spare-table`, `make spare-table`, `make spare-map` | the build's spare table against the committed `releases/spares_2.2.csv` (with a bad case), the table written anew, and the picture of the spare groups over a placed stage |
-| `make signoff` | the grade: `make release-1.1` (the frozen start), the grade to GDS, the sign-off of `signoff/lahr_orb_1200.toml` (about an hour), then the project's own checks, the scan pattern of the final netlist, the per-macro slack table, `make views`, and the power split of the final database with its idle check (`POWER_IDLE_LIMIT`, 13.0 mW) |
+| `make signoff` | the grade: `make release-1.1` (the frozen start), the grade to GDS, the sign-off of `signoff/lahr_orb_1200.toml` (about an hour), then the project's own checks, the scan pattern of the final netlist, the per-macro slack table, `make views`, and the power split of the final database with its idle check (`POWER_IDLE_LIMIT`, 13.0 mW); then `make signoff-eco`, the same for release 2.2.1 on `make eco`'s build with `signoff/lahr_orb_1200_eco.toml` |
 | `make views` | the hand-off views (GDS, final netlist and its scan chain file, block abstract, Liberty of each mode at SS and FF, parasitics, standalone constraints of each mode, memory test results), each read back by a check of its own; see the [integration notes](doc/integration.rst) |
 | `make check-clock-tree`, `make gated-hold`, `make register-gate-cases` | the clock-tree stage's four checks (macro advance, macro and register gate enables, gated table leaves) on its database with bad settings that must fail; hold at FF between gated and ungated flops in func, mbist and shift on the final database; placed copies with one register gate's enable early, late or held off, for the placement and tree checks to judge |
 | `make register-gates` | the register clock gates of the synthesized netlist checked against the RTL (every gate present, at least 4 flops each, only its own registers, exactly 40 macro gates) and written to `doc/register_gates.rst`, with a bad case that must fail |
