@@ -84,7 +84,25 @@ sign-off's figures are in ``runs/r24_signoff_figures.json`` (written by
 Release run
 -----------
 
-RELEASE_RUN
+In the same clean clone, after ``make signoff``, ``signoff run
+signoff/lahr_orb_1200_eco.toml --release --out
+build/signoff/lahr_orb_1200_eco_release -j 8`` exited 0 in 2,484 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS lahr_orb_1200_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Of its items: the record compared 18 of 18, frozen 13 of 13 against
+release 2.2's rebuilt final DEF, slack 60 of 60, bench 17 of 17, gate-level
+simulation 24 of 24, DRC 3 of 3 (1,579 s), goals 16 of 16 and the lock
+passed. Mutants passed with 29 of 30 and, by the design's bench alone, 17
+of 20 in the control draw (survivors 3, 96 and 104). The release run
+counts no own check of the project; those ran in ``make signoff`` above.
+
+The sign-off of release 2.2 inside ``make signoff`` gave the lock as not
+applicable, since the clone had no copy of the locked limits beside it
+when the run started; the ECO's sign-off and the release run compared the
+lock and passed.
 
 Before and after
 ----------------
@@ -140,23 +158,29 @@ the first decimal, since the ECO adds 14 small cells and 614 um of wire.
 DRC windows
 -----------
 
-The sign-off's DRC deck drew 47 windows in this run, and DRC_DRAWS further
-draws of the same GDS (``signoff run signoff/lahr_orb_1200_eco.toml --only
-drc --seed N``, N from 2 to LAST_SEED, in r23's working build, whose GDS has
-the same SHA-256) added more. Every draw passed with no marker beyond the
-stock rules. ``runs/drc_windows.py`` with ``eco/def_diff.py``'s list of the
-44 windows that the ECO's wiring touches:
+The ECO's GDS (SHA-256 ``86c4082c4d2c63b8...``) is the same in r23's
+working build, in this run and in later rebuilds, so every draw of the
+sign-off's DRC deck on it counts for it. The deck draws 47 of the die's 232
+windows of 10 um a run. 18 draws were made in the session of this run:
+r23's sign-off of the ECO, ``signoff run signoff/lahr_orb_1200_eco.toml
+--only drc --seed N`` for N from 2 to 17 in r23's working build, and this
+run's ``make signoff``. Every one passed with no marker beyond the stock
+rules. ``runs/drc_windows.py`` over the 18 drc folders, with ``eco/def_diff.py``'s
+list of the 44 windows that the ECO's wiring touches, counted 177 of the 232
+windows drawn; 38 of the 44 touched windows drawn and 6 not: ``c0r7``,
+``c1r4``, ``c1r5``, ``c1r6``, ``c1r7`` and ``c2r2``, at the west end of the
+strip, where the grant block's wiring and the pause flop's lie.
 
-.. code-block:: text
-
-   DRC_WINDOWS
-
-UNCHECKED_TEXT
+Those drc folders were in working builds that were not committed, and the
+machine that held them was replaced before the script's output was copied
+into this record; the counts above are those it printed then. Further
+draws on the rebuilt GDS are in ``runs/r25_eco_drc.rst``.
 
 Open or unchecked
 -----------------
 
-* DRC_OPEN
+* 6 of the 44 windows that the ECO's wiring touches were not drawn by
+  the sign-off's deck in 18 draws (listed above) and are unchecked.
 * The worst setup path at SS lost 13.2 ps to the ECO's grant gate and
   stands at +38.3 ps, the least of the grade's releases.
 * Mutants 96 and 104 survive in control logic, as in release 2.2's release
