@@ -261,3 +261,13 @@ Stages that a run did not reach are marked n/r.
      - 0
      - 42,599 (882 spares left)
      - 6,938
+   * - `r25 <r25_eco_drc.rst>`_
+     - 0fcfce6
+     - release 2.2.1 rebuilt by make eco (same DEF and GDS SHA-256); 30 draws of the sign-off's DRC deck on its GDS, all passing: 191 of 232 windows, 39 of the 44 that the ECO touches, 5 unchecked
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0 (DRC draws)
+     - 42,599 (882 spares left)
+     - 6,938

@@ -148,10 +148,10 @@ b4e06ef) unless the row says otherwise, against release 2.2 (run r22).
 | new paths | met at SS and FF | least setup +22.4 ps at SS (flow report), hold of `apb_wdata[2]` into its new flop +12.1 ps at FF on the extracted routes | r23 |
 | power | at most 95.0 mW on the workload; idle at most 13.0 mW | 93.28 mW (release 2.2: 93.27); idle 12.62 mW | r24 |
 | scan | 20 chains, none over 600, every design flop chained with the two new flops, scan shift passing | 20 chains (25, 49, 18 of clk at 505 and one at 506), 9,165 flops, both used spare flops chained, 110 spare flops in none; the shift of all 20 chains passes with the macros idle | r24 |
-| DRC | every window the ECO's wiring touches drawn | 0 markers beyond stock rules in every draw; 18 draws of the sign-off's deck on the ECO's GDS drew 177 of the die's 232 windows and 38 of the 44 that the ECO's wiring touches, 6 unchecked (`c0r7`, `c1r4` to `c1r7`, `c2r2`); further draws in r25 | r24, r25 |
+| DRC | every window the ECO's wiring touches drawn | 0 markers beyond stock rules in every draw; 18 draws of the sign-off's deck on the ECO's GDS drew 177 of the die's 232 windows and 38 of the 44 that the ECO's wiring touches, 6 unchecked; 30 further draws on the rebuilt GDS in r25 drew 191 of 232 and 39 of the 44, 5 unchecked (`c0r7`, `c1r4` to `c1r6`, `c2r2`) | r24, r25 |
 | sign-off run table | the release run | SIGNOFF PASS lahr_orb_1200_eco: 30 passed (antenna, rebuilt, levels, faults not applicable), record 18 of 18, 2,484 s | r24 |
 
-Closed: release 2.2.1 is signed off in `make signoff` and in its release run, with the frozen check against release 2.2 and the power goal met. Open, or not checked: 6 of the 44 windows that the ECO's wiring touches were not drawn by the sign-off's DRC deck (run r25 says which further draws reached); the worst setup path at SS lost 13.2 ps to the ECO's grant gate and stands at +38.3 ps; the pause checks rest on one seed a run and on the model's placing of the core's acknowledge, and release 2.2's "bit 2 is ignored" is not tested; the project's chain check takes the spare table's use column as given and does not compare the new flops' place in their chains with a plan, the floorplan check is not run on the ECO's routed DEF, and the power split names unused spares by their name pattern; in the sign-off of release 2.2 inside r24's `make signoff` the lock was not applicable (no copy of the locked limits beside the clone when it started), while the ECO's sign-off and the release run compared it. Mutants 3, 96 and 104 survive, none in the ECO's logic.
+Closed: release 2.2.1 is signed off in `make signoff` and in its release run, with the frozen check against release 2.2 and the power goal met. Open, or not checked: 5 of the 44 windows that the ECO's wiring touches (`c0r7`, `c1r4` to `c1r6`, `c2r2`) were not drawn by the sign-off's DRC deck in 30 draws (run r25); the worst setup path at SS lost 13.2 ps to the ECO's grant gate and stands at +38.3 ps; the pause checks rest on one seed a run and on the model's placing of the core's acknowledge, and release 2.2's "bit 2 is ignored" is not tested; the project's chain check takes the spare table's use column as given and does not compare the new flops' place in their chains with a plan, the floorplan check is not run on the ECO's routed DEF, and the power split names unused spares by their name pattern; in the sign-off of release 2.2 inside r24's `make signoff` the lock was not applicable (no copy of the locked limits beside the clone when it started), while the ECO's sign-off and the release run compared it. Mutants 3, 96 and 104 survive, none in the ECO's logic.
 
 ## Targets of release 2.2
 
