@@ -1,5 +1,5 @@
 r25: DRC draws on release 2.2.1's rebuilt GDS
-============================================
+=============================================
 
 On main at 0fcfce6, with ``build/`` linked to an empty folder, ``make eco
 THREADS=8`` rebuilt release 2.2 from its own commit (``release 2.2: final
