@@ -29,6 +29,7 @@ SPARE_OTHER_CLOCK := tdr_tck
 -include tools/checks.mk
 -include tools/power.mk
 -include tools/eco.mk
+-include tools/eco2.mk
 
 .PHONY: synth floorplan place route gds signoff signoff-timing signoff-power views check-macro-slack check-utilization early check-floorplan check-cases check-reset equivalence picture drop ci-flow
 
@@ -157,6 +158,7 @@ signoff: release-1.1 gds
 		POWER_SIGNOFF=$(SIGNOFF_OUT)/report.json POWER_TABLES=$(SIGNOFF_POWER_TABLES)
 	$(MAKE) check-idle-power POWER_RELEASE=$(SIGNOFF_RELEASE) POWER_TABLES=$(SIGNOFF_POWER_TABLES)
 	$(MAKE) signoff-eco RUN="$(RUN)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
+	$(MAKE) signoff-eco2 RUN="$(RUN)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
 
 # Sign-off of release 2.2.1, the ECO on release 2.2's routed database: the
 # ECO's configuration, then the same project checks, views and power split in
@@ -178,6 +180,27 @@ signoff-eco: eco
 	$(ECO_MAKE) power POWER_RELEASE=2.2.1 POWER_RUN="$(RUN)" POWER_SOURCE="$(RUN)" POWER_BENCH_COMMIT=HEAD \
 		POWER_SIGNOFF=$(ECO_SIGNOFF_OUT)/report.json POWER_TABLES=$(ECO_POWER_TABLES)
 	$(ECO_MAKE) check-idle-power POWER_RELEASE=2.2.1 POWER_TABLES=$(ECO_POWER_TABLES)
+
+# Sign-off of release 2.2.2, the ECO on release 2.2.1's routed database, in
+# the same way, with the memory test reset bench on both routed netlists
+ECO2_CONFIG := signoff/lahr_orb_1200_eco2.toml
+ECO2_SIGNOFF_OUT := build/signoff/lahr_orb_1200_eco2
+ECO2_POWER_TABLES ?= build/eco2/power/tables.rst
+ECO2_MAKE = $(MAKE) BUILD=build/eco2 DESIGN_JSON=build/eco2/src/design.json FINAL_STAGE=eco2-built \
+	VIEWS_DEPS="eco2-built view-abstract" VIEWS_SIGNOFF=$(ECO2_SIGNOFF_OUT) VIEWS_BUILD=build/eco2/views \
+	BENCH_OUT=build/eco2/bench CHECK_OUT=build/eco2/verif3 SPARES=build/eco2/spares.csv \
+	POWER_OUT=$(CURDIR)/build/eco2/power
+.PHONY: signoff-eco2
+signoff-eco2: eco2
+	signoff run $(ECO2_CONFIG) --out $(ECO2_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) bench-bist-reset bench-bist-reset-case bench-bist-reset-netlists
+	$(ECO2_MAKE) check-macro-slack check-utilization check-reset check-reset-x RUN="$(RUN)" \
+		RESET_NETLIST=build/eco2/final/lahr_orb.v RESET_TARGET=eco2-built
+	$(ECO2_MAKE) check-scan SCAN_NETLIST=build/eco2/final/lahr_orb.v SCAN_TARGET=view-abstract SCAN_SPARES=build/eco2/spares.csv
+	$(ECO2_MAKE) views RUN="$(RUN)"
+	$(ECO2_MAKE) power POWER_RELEASE=2.2.2 POWER_RUN="$(RUN)" POWER_SOURCE="$(RUN)" POWER_BENCH_COMMIT=HEAD \
+		POWER_SIGNOFF=$(ECO2_SIGNOFF_OUT)/report.json POWER_TABLES=$(ECO2_POWER_TABLES)
+	$(ECO2_MAKE) check-idle-power POWER_RELEASE=2.2.2 POWER_TABLES=$(ECO2_POWER_TABLES)
 
 # Setup, hold and the electrical limits alone, between layouts
 signoff-timing: gds
@@ -332,9 +355,17 @@ lock:
 function-eco: eco-source
 	signoff run $(ECO_CONFIG) --only design,bench,mutants,coverage -j $(THREADS) --out build/ci/function_eco
 
+# The same on release 2.2.2's patched copy, with the memory test reset
+# bench, its bad case on release 2.2.1's copy and the planted fault that it
+# must catch
+.PHONY: function-eco2
+function-eco2: eco2-source
+	signoff run $(ECO2_CONFIG) --only design,bench,mutants,coverage,faults -j $(THREADS) --out build/ci/function_eco2
+	$(MAKE) --no-print-directory bench-bist-reset bench-bist-reset-case
+
 # The test command of CI. Every step runs; the last line counts them. The
-# release rebuilds, and with them the ECO's layout, run outside it.
-CI_STEPS = function function-eco ci-flow
+# release rebuilds, and with them the ECOs' layouts, run outside it.
+CI_STEPS = function function-eco function-eco2 ci-flow
 
 .PHONY: ci
 ci:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Patched copy of release 2.2's sources for the ECO of release 2.2.1."""
+"""Patched copy of release 2.2's sources for an ECO: release 2.2.1 applies
+eco/change.patch, and release 2.2.2 eco/fail_hold.patch after it."""
 import argparse
 import json
 import os
@@ -10,7 +11,7 @@ import sys
 COPIED = ["rtl", "tb", "design.json", "doc/specification.rst", "doc/interface.rst"]
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--patch", default="eco/change.patch")
+parser.add_argument("--patch", action="append", help="a patch, applied in the order given (default eco/change.patch)")
 parser.add_argument("--out", default="build/eco/src", help="folder of the patched copy, relative to the project's root")
 arguments = parser.parse_args()
 
@@ -30,12 +31,13 @@ for item in COPIED:
     else:
         shutil.copy(item, target)
 
-result = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "--forward", "-d", out,
-                         "-i", os.path.abspath(arguments.patch)], capture_output=True, text=True)
-print(result.stdout, end="")
-if result.returncode != 0:
-    print(result.stderr, end="")
-    sys.exit("FAIL the patch does not apply to release 2.2's files")
+for patch in arguments.patch or ["eco/change.patch"]:
+    result = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "--forward", "-d", out,
+                             "-i", os.path.abspath(patch)], capture_output=True, text=True)
+    print(result.stdout, end="")
+    if result.returncode != 0:
+        print(result.stderr, end="")
+        sys.exit(f"FAIL {patch} does not apply to release 2.2's files and the patches before it")
 
 # The patched design lists its own files, which make and the sign-off read
 # from the project's root.

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Release 2.2.1 ECO, second step: the wires of a net that keeps shapes above
-M5 and loses pins are cut back to the pins that it keeps. Shapes up to M5
+"""An ECO's second step: the wires of a net that loses pins are cut back to
+the pins that it keeps. Shapes up to M5
 and vias up to V4 that lead only to a lost pin are removed, and the frozen
 layers keep every shape. The net must stay in one piece."""
 import argparse
@@ -106,19 +106,26 @@ def trim(text, lost_boxes):
     if removed_access == 0:
         sys.exit("FAIL no pin access of the net lies on a lost pin")
 
-    # Dangling shapes below the frozen layers go, leaves first
+    # Dangling shapes below the frozen layers go, leaves first. A patch does
+    # not hold the wire that it lies on, or a stub to a lost pin would stay.
+    # A wire that lands on a frozen via stays, because the via's landing alone
+    # is below the layer's minimum area.
+    anchors = {(levels[0],) + points[0] for kind, levels, points, _ in shapes
+               if kind == "via" and levels[1] >= FROZEN_LEVEL}
     changed = True
     while changed:
         changed = False
         degree = {}
         for index, nodes in enumerate(touching):
-            if kept[index]:
+            if kept[index] and shapes[index][0] != "rect":
                 for node in nodes:
                     degree[node] = degree.get(node, 0) + 1
         for index, (kind, levels, points, _) in enumerate(shapes):
             if not kept[index] or max(levels) >= FROZEN_LEVEL or kind == "rect":
                 continue
             if kind == "via" and levels[0] == 1:
+                continue
+            if kind == "wire" and touching[index] & anchors:
                 continue
             loose = [node for node in touching[index] if degree[node] == 1 and node not in terminals]
             if kind == "via" or kind == "point":
