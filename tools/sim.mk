@@ -133,3 +133,52 @@ period-sweep: period-sweep-runs
 grade-runs:
 	$(MAKE) period-sweep SWEEP_FIRST=0.833 SWEEP_LAST=0.941 SWEEP_STEP=0.108 SWEEP_TABLE=runs/grade_runs.rst \
 		SWEEP_TITLE="Bench runs at the periods of releases 2.0 and 1.1"
+
+# Memory test reset bench (tests/bist_reset_tb.sv) on release 2.2.2's patched
+# copy, in Poppy and in Verilator; on release 2.2.1's copy, whose fail flops a
+# core reset clears, it must fail. The macro 3 fault comes from the plusargs.
+BIST_RESET_ARGS := +seed=1 +stuck_macro=3 +stuck_line=17 +stuck_bit=3 +stuck_value=0 +period_ns=0.833
+BIST_RESET_OUT := build/bench/bist_reset
+bist_reset_list = $(shell python3 -c "import json; d = json.load(open('$(1)/design.json')); print(' '.join($(2)))")
+bist_reset_rtl = $(call bist_reset_list,$(1),d['files'])
+bist_reset_bench = $(call bist_reset_list,$(1),[f for f in d['bench']['files'] if f.rsplit('/', 1)[-1] not in ('lahr_orb_tb.sv', 'orb_run_sequences.sv')]) tests/bist_reset_tb.sv
+bist_reset_inc = $(call bist_reset_list,$(1),d['bench']['inc'])
+
+# bist_reset_poppy NAME, COPY, DESIGN: a run on DESIGN's files (the copy's
+# RTL, or a netlist with the cell models) and the copy's bench files
+define bist_reset_poppy
+mkdir -p $(BIST_RESET_OUT); log=$(BIST_RESET_OUT)/$(1).log; \
+$(POPPY) sim --timescale 1ns/1ps --threads 1 --seed 1 --top bist_reset_tb $(foreach dir,$(call bist_reset_inc,$(2)),-I $(dir)) \
+	$(3) $(BENCH_MACROS) $(call bist_reset_bench,$(2)) $(BIST_RESET_ARGS) > $$log 2>&1; code=$$?
+endef
+
+.PHONY: bench-bist-reset bench-bist-reset-case bench-bist-reset-netlists
+
+bench-bist-reset: eco2-source
+	@fail=0; $(call bist_reset_poppy,poppy_2_2_2,$(ECO2_SRC),$(foreach cell,$(BENCH_CELLS),-v $(cell)) $(call bist_reset_rtl,$(ECO2_SRC))); \
+	$(call bench_verdict,poppy bist_reset 2.2.2,$(BIST_RESET_OUT)/poppy_2_2_2.log); \
+	mkdir -p $(BIST_RESET_OUT)/verilator; \
+	$(subst --top-module $(BENCH_TOP),--top-module bist_reset_tb,$(VERILATOR_BENCH)) $(foreach dir,$(call bist_reset_inc,$(ECO2_SRC)),-I$(dir)) -Mdir $(BIST_RESET_OUT)/verilator/obj \
+		$(BENCH_CELLS) $(call bist_reset_rtl,$(ECO2_SRC)) $(BENCH_MACROS) $(call bist_reset_bench,$(ECO2_SRC)) > $(BIST_RESET_OUT)/verilator/build.log 2>&1 \
+		|| { grep -m5 '%Error' $(BIST_RESET_OUT)/verilator/build.log; exit 1; }; \
+	$(BIST_RESET_OUT)/verilator/obj/bench +verilator+seed+1 $(BIST_RESET_ARGS) > $(BIST_RESET_OUT)/verilator_2_2_2.log 2>&1; code=$$?; \
+	$(call bench_verdict,verilator bist_reset 2.2.2,$(BIST_RESET_OUT)/verilator_2_2_2.log); \
+	exit $$fail
+
+bench-bist-reset-case: eco-source
+	@$(call bist_reset_poppy,poppy_2_2_1,$(ECO_SRC),$(foreach cell,$(BENCH_CELLS),-v $(cell)) $(call bist_reset_rtl,$(ECO_SRC))); \
+	if [ $$code = 0 ] && ! grep -q "BENCH FAIL" $(BIST_RESET_OUT)/poppy_2_2_1.log; then \
+		echo "the memory test reset bench passed release 2.2.1's copy"; exit 1; \
+	else grep -m1 "BENCH FAIL" $(BIST_RESET_OUT)/poppy_2_2_1.log | sed 's/$$/ (release 2.2.1, as expected)/'; fi
+
+# The same on the routed netlists, outside CI: release 2.2.2's passes, and
+# release 2.2.1's fails
+bench-bist-reset-netlists:
+	@$(MAKE) --no-print-directory $(CHECK_CELLS) eco2-built
+	@fail=0; $(call bist_reset_poppy,netlist_2_2_2,$(ECO2_SRC),-v $(CHECK_CELLS) $(ECO2_DIR)/final/lahr_orb.v); \
+	$(call bench_verdict,poppy bist_reset on release 2.2.2's routed netlist,$(BIST_RESET_OUT)/netlist_2_2_2.log); \
+	$(call bist_reset_poppy,netlist_2_2_1,$(ECO_SRC),-v $(CHECK_CELLS) $(ECO_DIR)/final/lahr_orb.v); \
+	if [ $$code = 0 ] && ! grep -q "BENCH FAIL" $(BIST_RESET_OUT)/netlist_2_2_1.log; then \
+		echo "the memory test reset bench passed release 2.2.1's routed netlist"; fail=1; \
+	else grep -m1 "BENCH FAIL" $(BIST_RESET_OUT)/netlist_2_2_1.log | sed 's/$$/ (release 2.2.1'"'"'s routed netlist, as expected)/'; fi; \
+	exit $$fail
