@@ -69,7 +69,9 @@ The sequences that matter to the chip are these.
 * At power-up, hold all three resets low for at least four edges of each
   clock with the clocks running, because the logic enters reset at the third
   edge at the latest and takes its reset values at the next. Then release
-  them in any order.
+  them in any order. The APB master must not start a transfer before the
+  fifth ``apb_clk`` edge after ``apb_rst_n`` rises, because a transfer
+  started earlier may never be answered.
 * After a memory test run, apply a core reset before any traffic, because the
   run has overwritten every queue. Read the test results first, since the
   core reset clears done and the fail bits.
@@ -79,14 +81,15 @@ The sequences that matter to the chip are these.
   drop its record of credits held by the block while it is high and return
   its whole allowance once it falls.
 * An APB reset or a segment reset alone leaves traffic alone.
-* After a core reset, the core-side registers (``CONTROL``, ``CREDITS``,
-  ``SLOTS``, ``HOLDS``) serve again only from the fifth ``apb_clk`` edge after
-  ``rst_n`` rises. Until then an access to them ends with ``apb_slverr``.
-  Software polls ``STATUS`` until bit 0 reads 0, starting no earlier than the
-  third ``apb_clk`` edge after ``rst_n`` falls, or repeats an access that ended
-  with ``apb_slverr``. Never time this in core cycles, because the bound is set
-  by ``apb_clk`` and stays the same when ``clk`` is faster. At 833 ps the
-  testbench's wait of 20 core cycles (16.7 ns) fell about 5 ns short.
+* After a core reset, an access to the core-side registers (``CONTROL``,
+  ``CREDITS``, ``SLOTS``, ``HOLDS``) that starts before ``STATUS`` bit 0 falls
+  ends with ``apb_slverr``, and one that starts after it is served, as the
+  Lahr-ORB interface gives under APB. Software polls ``STATUS`` until bit 0
+  reads 0, starting no earlier than the third ``apb_clk`` edge after ``rst_n``
+  falls, or repeats an access that ended with ``apb_slverr``. Never time this
+  in core cycles, because the bound is set by ``apb_clk`` and stays the same
+  when ``clk`` is faster. At 833 ps the testbench's wait of 20 core cycles
+  (16.7 ns) fell about 5 ns short.
 
 Port budgets
 ------------
@@ -167,7 +170,7 @@ layer must
   since returns in that time are not counted, and return its whole allowance
   as ordinary returns once ``link_credit_init`` falls.
 
-A message is chosen two cycles before its slot leaves, and a return is
+A message is chosen three cycles before its slot leaves, and a return is
 usable three cycles after it arrives. For one channel to send every cycle,
 its allowance must cover about 6 + *L* messages, where *L* is the link
 layer's own cycles from taking a slot to returning its credit.

@@ -216,6 +216,12 @@ Queue and table sizes:
 ``CONFLICT_ENTRIES`` is a parameter of ``lahr_orb`` (legal 16 to 48); its value
 is given in the specification.
 
+When a table side is full, its ready rises in the cycle in which the last slot
+of its oldest message is on the link. When the non-posted, completion, cache
+response or cache data queue is full, its ready rises two cycles after its
+oldest message is chosen, which is the cycle before that message's first slot
+is on the link.
+
 io header
 ~~~~~~~~~
 
@@ -387,7 +393,8 @@ different ports are ordered as the rules say.
    against the other channels.
 
 The arbiter is round robin over the six channels, skipping a channel that has
-no credit, whose head is held by a rule above, or that is empty. These cases
+no credit, whose head is held by a rule above, or that is empty. After a core
+reset the first choice takes the lowest-numbered eligible channel. These cases
 have fixed outcomes:
 
 * A posted request and a cache request to the same line transferred in the
@@ -395,9 +402,8 @@ have fixed outcomes:
 * A request compared in the cycle in which the matching older entry leaves: it
   does not wait for that entry. A match against the other side's port register
   in that same cycle still counts.
-* A table entry freed and taken again in the same cycle: a request that waited
-  on the old entry is released; a request that matches the new entry waits for
-  it.
+* A table entry taken again after it is freed: a request that waited on the
+  old entry is released; a request that matches the new entry waits for it.
 * Credits at zero on one channel: that channel stops, the others go on, and
   requests held behind its messages by the rules above wait with it.
 * More than 64 posted requests passing a stalled non-posted request: the
@@ -434,8 +440,8 @@ The APB port follows AMBA APB with ``apb_strb`` and ``apb_slverr``. Registers in
 the APB domain answer in the access phase without wait states. Core-side
 registers cross to ``clk`` by a four-phase handshake and answer when the core
 acknowledges, typically within 6 APB cycles. Writes to read-only registers are
-ignored. An access to an unmapped address reads 0 and ends with
-``apb_slverr`` high.
+ignored and end without ``apb_slverr``. An access to an unmapped address reads
+0 and ends with ``apb_slverr`` high.
 
 .. list-table::
    :header-rows: 1
@@ -478,6 +484,9 @@ ignored. An access to an unmapped address reads 0 and ends with
      - RO
      - requests held by the conflict rule since the core reset, modulo 2^32
 
+The bits that no field names (``CONTROL`` bits 31:3, ``STATUS`` bits 31:1 and
+``CREDITS``\ *c* bits 31:8) read 0, and writes to them are ignored.
+
 An access to a core-side register while the core is in reset, or one that is
 pending when a core reset starts, ends with ``apb_slverr`` high and reads 0. A
 write ended that way may or may not have taken effect before the reset cleared
@@ -486,11 +495,12 @@ the register. An access to a core-side register never takes effect twice.
 After a core reset, software knows that the core side serves again from
 ``STATUS`` bit 0. The bit rises at the second or third ``apb_clk`` edge after
 ``rst_n`` falls and falls at the fourth or fifth ``apb_clk`` edge after
-``rst_n`` rises. An access to a core-side register whose setup phase starts
-after the fifth ``apb_clk`` edge after the rise is served, at any core period
-shorter than the ``apb_clk`` period. A wait counted in core cycles is not enough,
-because ``apb_clk`` is asynchronous to ``clk`` and the bound does not shrink
-with the core period. So software either polls ``STATUS`` until bit 0 reads
+``rst_n`` rises (the fourth in simulation). An access to a core-side register
+whose setup phase starts before the edge at which the bit falls ends with
+``apb_slverr``, and one whose setup phase starts after that edge is served, at
+any core period shorter than the ``apb_clk`` period. A wait counted in core
+cycles is not enough, because ``apb_clk`` is asynchronous to ``clk`` and the
+bound does not shrink with the core period. So software either polls ``STATUS`` until bit 0 reads
 0 or repeats an access that ended with ``apb_slverr``. Note that a ``STATUS``
 read in the first two ``apb_clk`` cycles after ``rst_n`` falls may still show
 0, so a poll that follows a short core reset starts after the third edge.
@@ -600,7 +610,8 @@ reset. In scan test (``test_mode`` high) the two synchronizing stages are bypass
      - The APB side returns to idle and ``apb_ready`` is low through the
        reset. An access to a core-side register that was pending may or may
        not have taken effect. Core-side registers keep their values, and
-       traffic goes on.
+       traffic goes on. The APB master must not start a transfer before the
+       fifth ``apb_clk`` edge after ``apb_rst_n`` rises.
    * - ``tdr_rst_n``
      - The segment and its ``start`` bit are cleared. The core sees ``start``
        fall and clears ``done``; a run in progress ends as usual. No run

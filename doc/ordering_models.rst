@@ -180,8 +180,9 @@ The clean models found no violation. Each planted fault, set by the constant
        on W, and request C (line 0) arrives. In cycle 5 entry 0 is freed and
        given to C in the same cycle, and C holds on W. The valid bit of entry
        0 never falls, so W now waits on C and C on W.
-     - ``+test=conflict``: request index freed and taken in one cycle by a
-       request to the line of a write held on the old entry.
+     - ``+test=conflict``: a full write side with cache requests held on its
+       first and last entries, whose indices are freed one at a time and
+       taken again by new writes.
    * - pipeline 2: an entry freed in the compare cycle stays in the compare
      - Request A (line 0) is chosen in cycle 3 and freed in cycle 5. Posted
        write W to line 0 is compared in cycle 5, matches the entry being

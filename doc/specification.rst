@@ -213,20 +213,17 @@ the end of that cycle. Three details decide whether this is correct.
    same cycle meet in each other's port register. The posted write is the
    older. The cache request waits on the index that the posted write takes,
    and the posted write ignores the cache request. A match against the other
-   side's port register always counts, even when that request takes an index
-   that is freed in the same cycle.
-3. Index reuse. A freed index can be taken again in the cycle in which it is
-   freed. A pulse clears the waits that were stored before it, never one
-   stored in the same cycle, so a wait on the new owner of an index survives
-   the old owner's pulse. This is also why a wait is cleared by the pulse and
-   never by reading the entry's valid bit. A valid bit would turn a reused
-   index into a false dependency, and into a deadlock when the new owner
-   waits on the held request.
+   side's port register always counts.
+3. Index reuse. A freed index is taken again by a later request of its side.
+   A wait is cleared by the pulse of the index it names and never by reading
+   the entry's valid bit. A valid bit read after the index has been taken
+   again would make the request wait on the new owner. That is a false
+   dependency, and a deadlock when the new owner waits on the held request.
 
-For index reuse to happen at all, a side's ready counts an entry as free as
-soon as the arbiter has issued its last slot, because its free pulse then
-fires no later than the cycle in which a newly accepted request is stored.
-The conflict run of the bench relies on this to reach the reuse case.
+A side's ready counts an entry as free only from its free pulse. A full
+side's ready therefore rises in the cycle in which the last slot of its
+oldest message is on the link, and an index is never taken again in the
+cycle that frees it.
 
 GO wait
 ~~~~~~~
@@ -294,34 +291,30 @@ is a core cycle.
        transferred.
    * - 12
      - Q1 is chosen. P1 matches request entry 0, stores a wait on it and
-       takes write entry 0. Q2 is stored in request entry 1. Both request
-       entries are now valid, but Q1 has been chosen, so the cache request
-       ready stays high.
+       takes write entry 0. Q2 is stored in request entry 1. The request side
+       is full, so the cache request ready is low in cycles 12 to 14.
    * - 13
-     - Posted write P2 (line A) and cache request Q3 (line A) are
-       transferred in the same cycle.
+     - Q2 is chosen, and posted write P2 (line A, with data) is transferred.
    * - 14
-     - Q1's slot loads, so entry 0 is freed in this cycle. P2 leaves entry 0
-       out of its compare, ignores Q3 in the port register because P2 is the
-       older, and takes write entry 1 with no wait. Q3 matches P1 (write entry
-       0) and P2 (port register), waits on the younger, write index 1, and
-       takes request entry 0. At the end of the cycle the pulse clears P1's
-       wait and leaves Q3's new wait alone.
-   * - 15 to 18
-     - P1 is chosen in 15, its data slot goes in 16, and write entry 0 is
-       freed in 18.
+     - Q1's slot loads, so request entry 0 is freed in this cycle. P2 leaves
+       entry 0 out of its compare and takes write entry 1 with no wait. At the
+       end of the cycle the pulse clears P1's wait.
+   * - 15
+     - The cache request ready is high again, and cache request Q3 (line A)
+       is transferred. P1 is chosen, and its data slot goes in 16.
+   * - 16
+     - Q3 matches P1 (write entry 0) and P2 (write entry 1), waits on the
+       younger, write index 1, and takes request entry 0.
    * - 17 to 20
-     - P2 is chosen in 17, and write entry 1 is freed in 20, which clears
-       Q3's wait.
+     - P2 is chosen in 17. Write entry 0 is freed in 18, and write entry 1 in
+       20, which clears Q3's wait.
    * - 21
      - Q3 is chosen and reaches the link in cycle 24.
 
-The link order is Q1, P1, P2, Q3, as the conflict rule asks. Had P2 compared
-against entry 0 in cycle 14, it would have stored a wait on index 0, which Q3
-takes in that cycle, and P2 and Q3 would wait on each other. Had P1 polled the
-valid bit of entry 0 in cycle 15, it would have found Q3 there and waited on
-it, while Q3 waits on P2, which is behind P1 in the posted FIFO. Both are
-deadlocks.
+Q1, P1, P2 and Q3 leave in that order, as the conflict rule asks. Had P2
+compared against entry 0 in cycle 14, it would have stored a wait on index 0
+after that index's pulse, and the next pulse of index 0 is Q3's. Q3 waits on
+P2, so the two would wait on each other.
 
 The GO wait works the same way. Suppose response G (GO-E for line A) is
 transferred in cycle 30 while the response channel has no credit, and

@@ -58,7 +58,7 @@ The bench has twelve runs, all under 40 seconds together. Each prints
    * - ``+test=conflict``
      - the conflict rule both ways, same-cycle arrival on both sides, a
        request compared in the cycle its match is freed in both directions,
-       a freed index taken again in the same cycle
+       a full write side whose freed indices are taken again
    * - ``+test=go_order``
      - cache requests behind responses transferred before them or with them,
        with the response channel starved of credits
