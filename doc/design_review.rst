@@ -522,3 +522,30 @@ concern the metal-only change itself and are covered in release 2.2.1
        ``check_wiring`` 0, one net trimmed with its upper wires kept), the
        comparison of 43,592 upper shapes by ``eco/upper_layers.py``, and
        the ``[frozen]`` layers of release 2.2.1's sign-off in r23 and r24
+
+Release 2.2.2: fail bits through a core reset
+---------------------------------------------
+
+F1 was found on release 2.2.1 and is covered in release 2.2.2 (run r26).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - A core reset clears ``done`` and every fail bit at the same ``clk``
+       edge, while the segment's synchronized ``done`` still reads 1 for two
+       ``tdr_tck`` edges. A capture in that window reads ``done`` as 1 with
+       fail bits 0, so a failed macro passes.
+     - serious
+     - The fail flops leave the core reset, and only a run start clears
+       them. Release 2.2.2 makes this change on release 2.2.1's layout by
+       tying the reset input of each fail flop's gate high on a spare tie
+       cell.
+     - the memory test reset bench, which release 2.2.1's RTL and routed
+       netlist fail; the planted fault of release 2.2.2's sign-off

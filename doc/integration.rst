@@ -74,7 +74,7 @@ The sequences that matter to the chip are these.
   started earlier may never be answered.
 * After a memory test run, apply a core reset before any traffic, because the
   run has overwritten every queue. Read the test results first, since the
-  core reset clears done and the fail bits.
+  core reset clears done, and the fail bits read as 0 without it.
 * A core reset, alone or in mid-traffic, loses every message in the block.
   The mesh ready bits stay low for 8 cycles after it ends.
 * ``link_credit_init`` is high through every core reset. The link layer must
@@ -229,7 +229,8 @@ that ``tdr_select`` is high. A scan takes about 27 TCK cycles.
      - bit *i* + 2 is the fail bit of macro *i* (1 marks a failed macro)
    * - 6
      - scan in ``start`` at 0, then apply a core reset before any traffic
-     - ``done`` and the fail bits clear, and the queues start empty
+     - ``done`` clears, the fail bits read as 0 from then on, and the queues
+       start empty
 
 The run itself takes about 1,310 core cycles (1.09 us at 833 ps, 1.23 us at
 941 ps). The bench measures at most 1,633 core cycles at 833 ps (1,445 at
@@ -249,10 +250,18 @@ A reset during a run has these effects.
   the run in progress finishes, but its result can no longer be read, since
   the fail bits read as 0 unless ``done`` is 1. Software restarts from step
   2.
-* A core reset (``rst_n`` low) stops the run and clears ``done`` and the fail
-  bits. With ``start`` still at 1 the core starts nothing, because the start
-  detector waits to see ``start`` low after a core reset. Software restarts
-  from step 2.
+* A core reset (``rst_n`` low) stops the run and clears ``done``. The fail
+  bits keep their values, and a capture reads them as 0 once it reads
+  ``done`` as 0. With ``start`` still at 1 the core starts nothing, because
+  the start detector waits to see ``start`` low after a core reset. Software
+  restarts from step 2.
+* Releases 2.2 and 2.2.1 clear the fail bits at a core reset together with
+  ``done``, two ``tdr_tck`` edges before the segment's synchronized ``done``
+  falls. A capture in that window reads ``done`` as 1 with every fail bit 0,
+  a pass. With those releases the chip must hold ``rst_n`` high from step 4
+  until the result has been captured, or software must take the result only
+  from two scans in a row that both capture ``done`` as 1 with the same fail
+  bits. Release 2.2.2 keeps the fail bits through the reset.
 * An APB reset does not touch a run.
 
 Scan

@@ -603,7 +603,11 @@ reset. In scan test (``test_mode`` high) the two synchronizing stages are bypass
        slot, and the link layer discards such a header once it sees
        ``link_credit_init`` high. ``CONTROL`` returns to 3, with ``pause`` at 0,
        and the counters to 0. A memory test
-       run stops, ``done`` falls and the fail bits clear. APB accesses to
+       run stops and ``done`` falls. From release 2.2.2 the fail bits keep
+       their values until the next run starts, so a capture that reads
+       ``done`` as 1 shows that run's fail bits at any time of the reset
+       (releases 2.2 and 2.2.1 clear them with ``done``, see the integration
+       notes). APB accesses to
        core-side registers end with ``apb_slverr`` while it lasts, and
        ``STATUS`` bit 0 is 1.
    * - ``apb_rst_n``

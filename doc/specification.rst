@@ -667,7 +667,9 @@ Crossings
    * - ``clk``
      - ``tdr_tck``
      - fail bits (20)
-     - steady whenever done is high, captured only with the synchronized done
+     - changed only by a run, so steady whenever the synchronized done can
+       read 1, also after a core reset; captured only with the synchronized
+       done
    * - port
      - all
      - ``scan_en``, ``test_mode``
@@ -685,7 +687,8 @@ two header macros, pair 1 the cache request and response stores, and pair
 2 + *k* the io payload and cache data macros of lane *k*. Each collar skips
 addresses beyond its macro's depth, compares read data with the expected
 March value one cycle later and keeps a sticky fail bit. Fail bits are
-cleared when a run starts.
+cleared when a run starts, and a core reset leaves them as they are (from
+release 2.2.2).
 
 Read and write without overlap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -744,9 +747,13 @@ written to 0 and then to 1.
 finished and start is still high. At a new rise it stays low until that run
 has finished. The
 segment shows done only through its own synchronizer and captures the fail
-bits only while the synchronized done is high, and the fail bits are steady
-whenever done is high. A second run therefore never reads the first run's
-done or fail bits.
+bits only while the synchronized done is high. The fail bits change only
+while a run is in progress, and a run starts only after a fall and a rise of
+start, long after the synchronized done has fallen. A core reset clears done
+two ``tdr_tck`` edges before the synchronized done falls, so the fail bits
+are left out of the core reset, and a capture that reads done as 1 always
+shows that run's fail bits. A second run therefore never reads the first
+run's done or fail bits either.
 
 Memory test select and the settle counter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

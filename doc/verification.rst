@@ -144,6 +144,30 @@ previous round's header when the posted write arrives, so an entry that
 keeps a stale line lets the younger request leave early. The run takes
 about 2,900 core cycles, under a second in Verilator.
 
+From release 2.2.2 a third bench top, the memory test reset bench
+(``bist_reset_tb`` in ``tests/bist_reset_tb.sv``), is an extra bench of
+release 2.2.2's configuration. It reuses the same components and has one run,
+with a stuck bit planted on macro 3 by its plusargs. In each of eight tries
+it runs the memory test, checks that the capture that first reads ``done``
+as 1 shows exactly fail bit 3, and then lets ``rst_n`` fall 2.5, 9, 15, 19,
+23, 29, 35 or 41 ns ahead of the next capture edge, which puts that capture
+in the first or the second ``tdr_tck`` cycle after the core has entered
+reset. A capture that reads ``done`` as 1 must show fail bit 3, and one
+that reads ``done`` as 0 must show no fail bit. The bench also checks that
+each capture lands on the edge it planned. It takes about 27 us of simulated
+time, under a second in either simulator.
+
+The sign-off counts an extra bench only for coverage and mutants, so the
+project runs this one itself: ``make bench-bist-reset`` on release 2.2.2's
+patched copy in both simulators, ``make bench-bist-reset-case`` on release
+2.2.1's copy, which must fail, and ``make bench-bist-reset-netlists`` on both
+routed netlists in the four-state simulator, where release 2.2.2's passes
+and release 2.2.1's must fail. The first two run in CI and the third in
+``make signoff``. The sign-off's planted fault
+(``tests/faults/fail_flops_reset.patch``) puts the fail flops back into the
+core reset in a copy of the project and must make ``make bench-bist-reset``
+fail.
+
 Models
 ------
 

@@ -136,7 +136,7 @@ reason = "the done level of the BIST controller, into tdr_tck"
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.g_collar[*].fail"]
-reason = "fail bits that stay steady while done is high, captured by the segment only with the synchronized done"
+reason = "fail bits that stay steady while done is high, captured by the segment only with the synchronized done; a core reset clears them with done two tdr_tck edges before the synchronized done falls, a fault of releases 2.2 and 2.2.1 that release 2.2.2 mends"
 
 [[allow]]
 what = "unread_input"
