@@ -23,6 +23,12 @@ release_commit_2.2.1 := b4e06efaf8bc51610dc9fe01fadeeebbb00914ee
 release_target_2.2.1 := eco-gds
 release_deps_2.2.1 := release-2.2
 release_args_2.2.1 := ECO_START=$(CURDIR)/build/release-2.2/src/build/lahr_orb
+# Release 2.2.2 is an ECO on release 2.2.1's routed database, which its own
+# make builds first on the rebuilt release 2.2
+release_commit_2.2.2 := 74f5b74caaa8847f516a03955058a0c692dcf612
+release_target_2.2.2 := eco2-gds
+release_deps_2.2.2 := release-2.2
+release_args_2.2.2 := ECO_START=$(CURDIR)/build/release-2.2/src/build/lahr_orb
 
 # release_rule VERSION
 define release_rule
@@ -39,7 +45,7 @@ release-$(1): $$(release_deps_$(1))
 		|| { echo "release $(1): the rebuilt final DEF is not the released one"; exit 1; }
 	@echo "release $(1): final DEF matches its recorded SHA-256 $$$$(cut -c1-16 releases/release_$(1).sha256)..."
 endef
-$(foreach version,1.0 1.1 2.0.1 2.1 2.2 2.2.1,$(eval $(call release_rule,$(version))))
+$(foreach version,1.0 1.1 2.0.1 2.1 2.2 2.2.1 2.2.2,$(eval $(call release_rule,$(version))))
 
 # The start of the grade's frozen check
 RELEASE_1.1_DEF := build/release-1.1/src/build/eco/final/lahr_orb.def
