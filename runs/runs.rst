@@ -271,3 +271,13 @@ Stages that a run did not reach are marked n/r.
      - 0 (DRC draws)
      - 42,599 (882 spares left)
      - 6,938
+   * - `r26 <r26_release_2_2_2.rst>`_
+     - 74f5b74
+     - release 2.2.2, the fail flops out of the core reset as an ECO on release 2.2.1's routed database: make signoff from a clean clone SIGNOFF PASS for releases 2.2, 2.2.1 and 2.2.2, release run of release 2.2.2's configuration SIGNOFF PASS (31 passed, record 18 of 18); 17 DRC draws reach all 20 windows that the ECO touches
+     - +38.5 / +38.5 (sign-off, extracted)
+     - 0
+     - +9.2 at FF
+     - none
+     - 0
+     - 42,599 (873 spares left)
+     - 6,938

@@ -46,6 +46,22 @@ lahr_orb_1200_eco,setup_slack_ns,0.038329
 lahr_orb_1200_eco,synth_cells,29964
 lahr_orb_1200_eco,timed_endpoints,60763
 lahr_orb_1200_eco,wire_length_um,329042
+lahr_orb_1200_eco2,bench_bist_cycles,1633
+lahr_orb_1200_eco2,bench_macro_test_mode_events,0
+lahr_orb_1200_eco2,bench_slots_per_cycle,1
+lahr_orb_1200_eco2,cell_area_um2,6938.04
+lahr_orb_1200_eco2,core_area_um2,20477.6
+lahr_orb_1200_eco2,die_area_um2,21255
+lahr_orb_1200_eco2,excepted_endpoints,720
+lahr_orb_1200_eco2,exceptions,22
+lahr_orb_1200_eco2,hold_slack_ns,0.009209
+lahr_orb_1200_eco2,max_delays_ns,0.833
+lahr_orb_1200_eco2,period_ns,0.833
+lahr_orb_1200_eco2,power_mw,93.2775
+lahr_orb_1200_eco2,setup_slack_ns,0.03845
+lahr_orb_1200_eco2,synth_cells,29886
+lahr_orb_1200_eco2,timed_endpoints,60763
+lahr_orb_1200_eco2,wire_length_um,329042
 lahr_orb_eco,bench_bist_cycles,1445
 lahr_orb_eco,bench_macro_test_mode_events,0
 lahr_orb_eco,bench_slots_per_cycle,1
