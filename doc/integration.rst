@@ -1,11 +1,13 @@
 Lahr-ORB integration notes
 ==========================
 
-These notes are those of release 2.2.1, release 2.2 with the link pause
-(``CONTROL`` bit 2) added as a change of the metal and via masks up to M5
-(run r24), which is the release to integrate. Its ports, pins, budgets and
-base layers are release 2.2's, and its function is release 2.2's with
-``pause`` at 0 (Release 2.2.1 below). Release 2.2, the 1.2 GHz grade with
+These notes are those of release 2.2.2, which is the release to
+integrate. It is release 2.2 with the link pause (``CONTROL`` bit 2) added
+as a change of the metal and via masks up to M5 (release 2.2.1, run r24),
+and with the memory test's fail bits kept through a core reset by a second
+such change (run r26). Its ports, pins, budgets and base layers are release
+2.2's, and its function is release 2.2's with ``pause`` at 0 (Releases
+2.2.1 and 2.2.2 below). Release 2.2.1 stays signed off with its own views. Release 2.2, the 1.2 GHz grade with
 clock gates on the registers that load rarely and spare cells in its base
 layers (run r22), stays signed off with its own views. Its interface is
 release 2.1's and release 2.0.1's: the same ports, pins, registers, budgets
@@ -389,7 +391,9 @@ A metal-only change uses them as follows:
 
 Release 2.2.1 is such a change (``eco/``, run r23). It used 14 spares of
 groups 06, 16, 17 and 40 and left 882, of which 110 are flops, for a later
-one.
+one. Release 2.2.2 is another (run r26). It ties one input of 20 gates high
+on the tie nets of groups 18 to 26, which marks those 9 tie cells used and
+leaves every spare gate and flop that release 2.2.1 left.
 
 Power
 -----
@@ -485,8 +489,8 @@ inside the block keeps +9.2 ps. The workload draws 93.27 mW and the block
 idles at 12.62 mW besides the macros' flat figure, both up on release 2.1
 by the larger buffers of the new tree.
 
-Release 2.2.1
-~~~~~~~~~~~~~
+Releases 2.2.1 and 2.2.2
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.2.1 takes release 2.2's place with new masks for M1 to M5 and
 the vias V1 to V4 alone. Every cell, the fill, the ports, pins, pin order,
@@ -512,14 +516,25 @@ release 2.2.1 lists both new flops under their spare names. The timing views
 are new, because the changed nets moved the worst paths: the ECO's new paths
 and figures are in its record and in the README's targets table.
 
+Release 2.2.2 takes release 2.2.1's place with new masks for M1 to M5 and
+the vias V1 to V4 alone, frozen against release 2.2.1's rebuilt final DEF
+in the same way. Its only change of function is in the memory test: a core
+reset clears ``done`` and leaves the fail bits as they are, so a capture
+that reads ``done`` as 1 always shows that run's fail bits (Resets in the
+Lahr-ORB interface, and the reset effects above). Test software written for
+release 2.2.1 runs unchanged. The scan chains are release 2.2.1's, and
+the views are built again from release 2.2.2's database.
+
 Release 2.0 (commit bdc768d) is not signed off, because its locked bench
 raced the asynchronous ``apb_clk`` after a core reset; release 2.0.1 has the
 same layout and views and is signed off. Releases 1.0, 1.1, 2.0.1, 2.1,
-2.2 and 2.2.1 are rebuilt from their own commits (``make release-1.0``,
-``make release-1.1``, ``make release-2.0.1``, ``make release-2.1``, ``make
-release-2.2``, ``make release-2.2.1``), each checked against the SHA-256 of
-its final DEF recorded in ``releases/``. ``make release-2.2.1`` rebuilds
-release 2.2 first and starts the ECO from its checked final database.
+2.2, 2.2.1 and 2.2.2 are rebuilt from their own commits (``make
+release-1.0``, ``make release-1.1``, ``make release-2.0.1``, ``make
+release-2.1``, ``make release-2.2``, ``make release-2.2.1``, ``make
+release-2.2.2``), each checked against the SHA-256 of its final DEF
+recorded in ``releases/``. ``make release-2.2.1`` rebuilds release 2.2 first
+and starts the ECO from its checked final database, and ``make
+release-2.2.2`` makes release 2.2.1's ECO on it and then its own.
 
 Hand-off views
 --------------
@@ -528,7 +543,8 @@ Every view is built from a clean checkout by ``make views`` (which
 ``make signoff`` runs after the sign-off) into ``build/lahr_orb/final/``, and
 is read back there by a check of its own. Release 2.2.1's views are built by
 the same recipes in a second make whose build folder is the ECO's
-(``make signoff-eco``), into ``build/eco/final/``, and read back there.
+(``make signoff-eco``), into ``build/eco/final/``, and release 2.2.2's
+likewise (``make signoff-eco2``) into ``build/eco2/final/``.
 
 .. list-table::
    :header-rows: 1
@@ -554,7 +570,10 @@ the same recipes in a second make whose build folder is the ECO's
      - a walk of the netlist from each ``scan_in``
    * - spare table (release 2.2 on)
      - ``releases/spares_2.2.csv``, committed; release 2.2.1's
-       ``build/eco/spares.csv`` marks the 14 spares that it uses
+       ``build/eco/spares.csv`` marks the 14 spares that it uses, and
+       release 2.2.2's ``build/eco2/spares.csv`` those and its 9 tie cells
+       (committed as ``releases/spares_2.2.1.csv`` and
+       ``releases/spares_2.2.2.csv``)
      - the spare stage; the ECO's last step
      - ``make check-spare-table`` against the build's table; the check
        after every later stage against the database; the scan checks of

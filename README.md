@@ -11,14 +11,59 @@ March C- memory test started through an IEEE 1149.1 test-data register
 segment, and full scan in 20 chains. Release 2.2, which main's flow
 builds, is the 1.2 GHz grade with clock gates on the registers that load
 rarely and 56 groups of spare cells in its base layers for metal-only
-changes, and runs its core clock at 833 ps. Release 2.2.1, the newest,
-adds a link pause (`CONTROL` bit 2) to it as such a change, made by
-`make eco` on release 2.2's routed database. Releases 1.0 and 1.1 run the
-core at 1.0625 GHz (941 ps) in the same outline and pins.
+changes, and runs its core clock at 833 ps. Release 2.2.1 adds a link
+pause (`CONTROL` bit 2) to it as such a change, made by `make eco` on
+release 2.2's routed database. Release 2.2.2, the newest, keeps the memory
+test's fail bits through a core reset, as a second such change made by
+`make eco2` on release 2.2.1's routed database. Releases 1.0 and 1.1 run
+the core at 1.0625 GHz (941 ps) in the same outline and pins.
+
+![Changed wiring of release 2.2.2, run r26](doc/images/lahr_orb_eco_2_2_2.png)
+
+The first picture is release 2.2.2's change, drawn from its DEF comparison
+in run r26: the macros in grey, the 9 spare tie cells that it connected in
+black, the wires of the 11 nets routed again in red and the wires that the
+17 changed nets lost in light blue, all on M2 to M5.
+
+**Release 2.2.2 is commit 74f5b74, and it is signed off** (run r26,
+`runs/r26_release_2_2_2.rst`). From a clean clone of that commit beside the
+locked limits, an empty `build/` and an empty `HOME`, `make signoff RUN=r26
+SIGNOFF_ARGS=--record` signed off releases 2.2 and 2.2.1 again (SIGNOFF
+PASS, 29 passed each), made release 2.2.2's ECO on release 2.2.1's
+rebuilt and checked routed database, and the sign-off of
+`signoff/lahr_orb_1200_eco2.toml` ended **SIGNOFF PASS** with nothing
+pending (30 passed, the planted fault among them). Its frozen check holds
+every cell and fill, the ports, pins, pin order and outline, and every
+shape of M6 to M9 and of the vias above M5 to release 2.2.1's rebuilt final
+DEF. The memory test reset bench on both routed netlists, the project's
+own checks, the hand-off views with their read-backs, the power split and
+its idle check passed. The release run of release 2.2.2's configuration
+on the same build ended **SIGNOFF PASS** (31 passed, record 18 of 18).
+
+In releases 2.2 and 2.2.1 a core reset cleared `done` and every fail bit
+at the same `clk` edge, while the register segment's synchronized `done`
+still read 1 for two `tdr_tck` edges, so a capture in that window read
+`done` as 1 with fail bits 0 and a failed macro passed (row F1 of the
+design review). Release 2.2.2 leaves the fail flops out of the core reset,
+and only a run start clears them (`eco/fail_hold.patch` on the patched copy
+of release 2.2.1). Each fail flop's next state is an `AND3` of the core
+reset's complement, the clear's complement and the hold term, so the
+change ties the reset pin of those 20 gates high on the tie nets of the
+nearest of 9 spare groups (`eco/fail_hold.tcl`). It adds, moves or resizes
+no cell and keeps the fill. 17 nets change: 9 tie nets and 2 reset nets
+are routed again on M2 to M5, and 6 reset nets that have wires above M5
+are trimmed at the pins that they give up. The masks that change are, as
+in release 2.2.1, M1 (via pads), V1 to V4 and M2 to M5. The routed netlist
+is proved equal to the synthesized copy with both changes. The memory test
+reset bench (`tests/bist_reset_tb.sv`) plants a stuck bit on macro 3 and
+lets `rst_n` fall ahead of eight captures: release 2.2.1's RTL and routed
+netlist fail it (`capture at 3193.700 ns, 2.5 ns after rst_n fell, read
+done 1 with fail 00000, expected 00008`), and release 2.2.2's pass it in
+both simulators.
 
 ![Changed wiring of release 2.2.1, run r23](doc/images/lahr_orb_eco_2_2_1.png)
 
-The first picture is release 2.2.1's change, drawn from its DEF comparison
+The second picture is release 2.2.1's change, drawn from its DEF comparison
 in run r23: the macros in grey, the 14 spares that it connected in black,
 and the new wires of its 37 changed nets in red, all on M2 to M5.
 
@@ -55,7 +100,7 @@ with the mesh ports on the north edge and the link ports on the south edge.
 
 ![Spare groups of release 2.2, run r22](doc/images/spares_2_2.png)
 
-The third picture marks the 56 spare groups in red over the macros (blue)
+The fourth picture marks the 56 spare groups in red over the macros (blue)
 and the design's flops (grey) of r22's detailed placement.
 
 **Release 2.2 is commit bfff4f1, and it is signed off** (run r22,
@@ -124,14 +169,37 @@ macros held idle in scan test, made as an ECO on release 1.0's routed
 database; SIGNOFF PASS in `make signoff` and the release run. **Release 1.0
 is commit 15af21a** (run r08, `runs/r08_release.rst`). `make release-1.0`,
 `make release-1.1`, `make release-2.0.1`, `make release-2.1`, `make
-release-2.2` and `make release-2.2.1` export each release's own commit into
+release-2.2`, `make release-2.2.1` and `make release-2.2.2` export each
+release's own commit into
 `build/release-VERSION/src`, build it there with that commit's make
 (8 threads), and check its final DEF against the SHA-256 recorded in
 `releases/` (release 1.0 `493e04ba...`, release 1.1 `2fb93559...`, release
 2.0.1 `bdcd4ef1...`, release 2.1 `da97c4b5...`, release 2.2
-`6e89fb8e...`, release 2.2.1 `69658840...`). Release 2.2.1's rebuild
-rebuilds release 2.2 first and starts the ECO from it. A clone without
+`6e89fb8e...`, release 2.2.1 `69658840...`, release 2.2.2
+`9b73035c...`). Release 2.2.1's rebuild rebuilds release 2.2 first and
+starts the ECO from it, and release 2.2.2's makes release 2.2.1's ECO on
+that and its own after it. A clone without
 those commits stops with a plain message.
+
+## Targets of release 2.2.2
+
+Measured on release 2.2.2's final routed database by the sign-off of
+`signoff/lahr_orb_1200_eco2.toml` in run r26 unless the row says otherwise,
+against release 2.2.1 (run r24).
+
+| target | specification | measured | run |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS of release 2.2.2's configuration in `make signoff` and in the release run, nothing pending | SIGNOFF PASS in both, nothing pending | r26 |
+| memory test result through a core reset | a capture that reads `done` as 1 shows that run's fail bits, whenever the core reset comes | the memory test reset bench reads `done` 1 with exactly fail bit 3 in 8 of 8 captures just after a core reset, on release 2.2.2's RTL in both simulators and on its routed netlist; release 2.2.1's RTL and routed netlist read fail bits 0 in 8 of 8; the sign-off's planted fault (fail flops back in the reset) is caught | r26 |
+| metal-only | base layers, ports, pins, pin order, outline, and M6 to M9 with the vias above M5 as release 2.2.1's | frozen check 13 of 13 against release 2.2.1's rebuilt final DEF; 0 cells added, removed, moved or resized; 43,592 upper shapes equal net by net; 17 nets changed, as the ECO's lists give them | r26 |
+| function | the bench with the pause checks on the RTL copy and both netlists; mutants and coverage at the grade's bars; the routed netlist equal to the synthesized copy | 12 of 12 runs on the RTL and, from random starts and all ones, on both netlists; 100% of 737 lines and 293 branches; 29 of 30 mutants and 18 of 20 in the control draw (survivors 3, 96, 104); equivalence proved in `make eco2` and by the sign-off | r26 |
+| timing | every mode and corner met at 833 ps, hold at FF included | setup +38.5 ps at SS, +186.0 at TT, +249.4 at FF (release 2.2.1: +38.3, +186.0, +248.9); hold +34.1 ps at SS and +9.2 at FF (the same) | r26 |
+| power | at most 95.0 mW on the workload; idle at most 13.0 mW | 93.28 mW (release 2.2.1: 93.28); idle 12.62 mW (12.62) | r26 |
+| scan | as release 2.2.1's | 20 chains, the longest 506, 9,165 flops listed, as in release 2.2.1; the shift of all 20 chains passes with the macros idle | r26 |
+| DRC | every window the ECO's wiring touches drawn | 0 markers beyond stock rules in every draw; 17 draws of the sign-off's deck on release 2.2.2's GDS drew 177 of 232 windows and all 20 that its wiring touches; 5 windows that release 2.2.1's wiring touches (`c0r7`, `c1r4` to `c1r6`, `c2r2`) were drawn in none of these draws nor in r25's 30 on release 2.2.1's GDS | r26 |
+| sign-off run table | the release run | SIGNOFF PASS lahr_orb_1200_eco2: 31 passed (antenna, rebuilt, levels not applicable), faults 1 of 1, record 18 of 18, 1,045 s | r26 |
+
+Closed: release 2.2.2 is signed off in `make signoff` and in its release run, with the frozen check against release 2.2.1 and the power goal met, and the memory test reset bench shows the fault in release 2.2.1 and its absence in release 2.2.2 on the RTL and on both routed netlists. Open, or not checked: 5 windows that release 2.2.1's wiring touches (`c0r7`, `c1r4` to `c1r6`, `c2r2`) were drawn by the sign-off's DRC deck in none of 47 draws over the two releases' GDS; `net3616` keeps the branch of its old wiring that led to two fail gates, an M6 jog that is frozen with its M5 and M4 wires, which now ends at no pin (10 dead ends by the router's wiring check; the sign-off's routing check passes it); the sign-off runs the memory test reset bench only for coverage and mutants, not in its bench, gate-level or release checks, so that bench is the project's own run, on the RTL in both simulators and on the routed netlists in the four-state simulator from an unknown start, at one core period and with one planted fault; the equivalence checker did not decide within its budget that release 2.2.1's routed netlist differs from release 2.2.2's copy, so that difference rests on the bench; the configurations of releases 2.2 and 2.2.1, which sign off those layouts, name the fault in the fail bits' crossing reason. The open items of release 2.2.1 below stand for release 2.2.2 too: the worst setup path at SS runs through its grant gate (+38.5 ps), the pause checks rest on one seed a run, the chain check takes the spare table's use column as given, the floorplan check is not run on an ECO's routed DEF, and the power split names unused spares by their name pattern. Mutants 3, 96 and 104 survive, none in either ECO's logic.
 
 ## Targets of release 2.2.1
 
@@ -221,7 +289,7 @@ when it is missing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: the function checks of `signoff/lahr_orb_1200.toml` (lock, design, bench with the table walk, mutants, coverage), the same of release 2.2.1's patched copy under `signoff/lahr_orb_1200_eco.toml` (design, bench with the pause checks, mutants, coverage), and the flow at 833 ps through global placement, the chain stitch and the spare stage with its checks (constraints, floorplan and scan targets with the spares, the spare table, reset reach, scan pattern with idle macros, four-state reset, equivalence, the early sign-off) |
+| `make ci` | the test command of CI: the function checks of `signoff/lahr_orb_1200.toml` (lock, design, bench with the table walk, mutants, coverage), the same of release 2.2.1's patched copy under `signoff/lahr_orb_1200_eco.toml` (design, bench with the pause checks, mutants, coverage), the same of release 2.2.2's patched copy under `signoff/lahr_orb_1200_eco2.toml` with its planted fault, the memory test reset bench on that copy in both simulators and on release 2.2.1's copy, where it must fail, and the flow at 833 ps through global placement, the chain stitch and the spare stage with its checks (constraints, floorplan and scan targets with the spares, the spare table, reset reach, scan pattern with idle macros, four-state reset, equivalence, the early sign-off) |
 | `make bench` | every bench run in the four-state simulator and in Verilator |
 | `make lock` | the sign-off's lock check alone |
 | `make power` | the power split of the final database on release 2.0's workload and with the block idle, by unit, clock class and macro, with the reductions it points to (`runs/r14_power_tables.rst`, outside CI, about 8 minutes on 4 threads); `make signoff-power` runs the sign-off's power check alone |
@@ -231,10 +299,12 @@ when it is missing.
 | `make synth`, `make floorplan`, `make place` | synthesis and the layout stages at 833 ps, each redone when its inputs change |
 | `make stage-paths TIMING_STAGE=... RUN=...` | worst paths and path classes of a layout stage in every mode and corner |
 | `make route`, `make gds` | clock trees, repair, routing and fill, with timing reports of every mode at SS and FF; the final GDS |
-| `make release-1.0`, `make release-1.1`, `make release-2.0.1`, `make release-2.1`, `make release-2.2`, `make release-2.2.1` | a release rebuilt from its own commit in `build/release-VERSION/src`, its final DEF checked against `releases/` (outside CI); 2.2.1 rebuilds release 2.2 first |
+| `make release-1.0`, `make release-1.1`, `make release-2.0.1`, `make release-2.1`, `make release-2.2`, `make release-2.2.1`, `make release-2.2.2` | a release rebuilt from its own commit in `build/release-VERSION/src`, its final DEF checked against `releases/` (outside CI); 2.2.1 and 2.2.2 rebuild release 2.2 first, and 2.2.2 makes release 2.2.1's ECO before its own |
 | `make eco` | release 2.2.1's ECO in `build/eco`: `make release-2.2` for the start, the patched copy (`eco/change.patch`) and its synthesis, the connections on the spares, the trim, the scratch route on M2 to M5 and the splice, the GDS, the equivalence of the routed netlist with the synthesized copy, the change, spare table and frozen layer comparisons, each with a bad case, and the ECO's picture (about 2 minutes after release 2.2) |
+| `make eco2` | release 2.2.2's ECO in `build/eco2`: `make eco` for the start, checked against release 2.2.1's final DEF checksum, the patched copy with `eco/change.patch` and `eco/fail_hold.patch` and its synthesis, the ties on the fail flops' gates, the trim, the scratch route on M2 to M5 and the splice, the GDS, the equivalence of the routed netlist with the synthesized copy, the change, spare table and frozen layer comparisons, each with a bad case, and the ECO's picture (about a minute after release 2.2.1) |
+| `make bench-bist-reset`, `make bench-bist-reset-case`, `make bench-bist-reset-netlists` | the memory test reset bench (`tests/bist_reset_tb.sv`) on release 2.2.2's patched copy in both simulators; on release 2.2.1's copy, where it must fail; and on both routed netlists in the four-state simulator, where release 2.2.2's passes and release 2.2.1's must fail |
 | `make check-spare-table`, `make spare-table`, `make spare-map` | the build's spare table against the committed `releases/spares_2.2.csv` (with a bad case), the table written anew, and the picture of the spare groups over a placed stage |
-| `make signoff` | the grade: `make release-1.1` (the frozen start), the grade to GDS, the sign-off of `signoff/lahr_orb_1200.toml` (about an hour), then the project's own checks, the scan pattern of the final netlist, the per-macro slack table, `make views`, and the power split of the final database with its idle check (`POWER_IDLE_LIMIT`, 13.0 mW); then `make signoff-eco`, the same for release 2.2.1 on `make eco`'s build with `signoff/lahr_orb_1200_eco.toml` |
+| `make signoff` | the grade: `make release-1.1` (the frozen start), the grade to GDS, the sign-off of `signoff/lahr_orb_1200.toml` (about an hour), then the project's own checks, the scan pattern of the final netlist, the per-macro slack table, `make views`, and the power split of the final database with its idle check (`POWER_IDLE_LIMIT`, 13.0 mW); then `make signoff-eco`, the same for release 2.2.1 on `make eco`'s build with `signoff/lahr_orb_1200_eco.toml`, and `make signoff-eco2`, the same for release 2.2.2 on `make eco2`'s build with `signoff/lahr_orb_1200_eco2.toml` and the memory test reset bench on both routed netlists |
 | `make views` | the hand-off views (GDS, final netlist and its scan chain file, block abstract, Liberty of each mode at SS and FF, parasitics, standalone constraints of each mode, memory test results), each read back by a check of its own; see the [integration notes](doc/integration.rst) |
 | `make check-clock-tree`, `make gated-hold`, `make register-gate-cases` | the clock-tree stage's four checks (macro advance, macro and register gate enables, gated table leaves) on its database with bad settings that must fail; hold at FF between gated and ungated flops in func, mbist and shift on the final database; placed copies with one register gate's enable early, late or held off, for the placement and tree checks to judge |
 | `make register-gates` | the register clock gates of the synthesized netlist checked against the RTL (every gate present, at least 4 flops each, only its own registers, exactly 40 macro gates) and written to `doc/register_gates.rst`, with a bad case that must fail |
