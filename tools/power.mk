@@ -92,8 +92,8 @@ power-tables:
 	python3 runs/macro_duty.py --vcd $(POWER_OUT)/idle/activity.vcd --scope power_idle_tb.dut \
 		--registers $(POWER_REGISTERS) --out $(POWER_OUT)/idle/duty.json & idle=$$!; \
 	wait $$workload && wait $$idle
-	python3 runs/power_split.py --final $(POWER_FINAL) --power $(POWER_OUT) --run $(POWER_RUN) \
-		--release $(POWER_RELEASE) --source $(POWER_SOURCE) --bench $$(cat $(POWER_BENCH)/.exported) \
+	python3 runs/power_split.py --final $(POWER_FINAL) --power $(POWER_OUT) --run "$(POWER_RUN)" \
+		--release "$(POWER_RELEASE)" --source "$(POWER_SOURCE)" --bench $$(cat $(POWER_BENCH)/.exported) \
 		--signoff $(POWER_SIGNOFF) $(POWER_SPARE_OPTION) --out $(POWER_TABLES)
 	@rm -rf $(POWER_OUT)/case && mkdir -p $(POWER_OUT)/case/workload $(POWER_OUT)/case/idle; \
 	ln -s $(POWER_OUT)/liberty_energy.json $(POWER_OUT)/case/; \
