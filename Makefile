@@ -334,12 +334,18 @@ picture: stage-$(PLACED)
 	convert $(BUILD)/lahr_orb_placed_full.png -resize 960x -colors 32 $(BUILD)/lahr_orb_placed.png
 	@ls -l $(BUILD)/lahr_orb_placed.png
 
-# What CI runs: the flow at 833 ps through global placement, chain stitching
-# and the spare groups, then equivalence, the early sign-off, the floorplan
-# check with the spare table and the scan pattern with the macros required
-# idle
+# The power split's recipe hands RUN's default, "unrecorded run", to its
+# script as one argument; a copy of the recipe without the quotes must fail
+.PHONY: check-run-name
+check-run-name:
+	python3 tests/cases/run_name_args.py
+
+# What CI runs: the run name check, the flow at 833 ps through global
+# placement, chain stitching and the spare groups, then equivalence, the early
+# sign-off, the floorplan check with the spare table and the scan pattern with
+# the macros required idle
 ci-flow:
-	$(MAKE) PLACED=2_2_spares EQ_STAGE=2_2_spares check-constraints check-floorplan check-cases check-spare-table check-reset check-scan check-reset-x equivalence early
+	$(MAKE) PLACED=2_2_spares EQ_STAGE=2_2_spares check-run-name check-constraints check-floorplan check-cases check-spare-table check-reset check-scan check-reset-x equivalence early
 
 # Function checks of every landing: the lock, design.json, every bench run on
 # the RTL, the mutants and coverage; make lock runs the lock check alone

@@ -289,7 +289,7 @@ when it is missing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: the function checks of `signoff/lahr_orb_1200.toml` (lock, design, bench with the table walk, mutants, coverage), the same of release 2.2.1's patched copy under `signoff/lahr_orb_1200_eco.toml` (design, bench with the pause checks, mutants, coverage), the same of release 2.2.2's patched copy under `signoff/lahr_orb_1200_eco2.toml` with its planted fault, the memory test reset bench on that copy in both simulators and on release 2.2.1's copy, where it must fail, and the flow at 833 ps through global placement, the chain stitch and the spare stage with its checks (constraints, floorplan and scan targets with the spares, the spare table, reset reach, scan pattern with idle macros, four-state reset, equivalence, the early sign-off) |
+| `make ci` | the test command of CI: the function checks of `signoff/lahr_orb_1200.toml` (lock, design, bench with the table walk, mutants, coverage), the same of release 2.2.1's patched copy under `signoff/lahr_orb_1200_eco.toml` (design, bench with the pause checks, mutants, coverage), the same of release 2.2.2's patched copy under `signoff/lahr_orb_1200_eco2.toml` with its planted fault, the memory test reset bench on that copy in both simulators and on release 2.2.1's copy, where it must fail, the check that the power split's recipe hands the default run name `unrecorded run` to its script as one argument (with a copy of the recipe without quotes, which must fail), and the flow at 833 ps through global placement, the chain stitch and the spare stage with its checks (constraints, floorplan and scan targets with the spares, the spare table, reset reach, scan pattern with idle macros, four-state reset, equivalence, the early sign-off) |
 | `make bench` | every bench run in the four-state simulator and in Verilator |
 | `make lock` | the sign-off's lock check alone |
 | `make power` | the power split of the final database on release 2.0's workload and with the block idle, by unit, clock class and macro, with the reductions it points to (`runs/r14_power_tables.rst`, outside CI, about 8 minutes on 4 threads); `make signoff-power` runs the sign-off's power check alone |
