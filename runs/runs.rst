@@ -281,3 +281,13 @@ Stages that a run did not reach are marked n/r.
      - 0
      - 42,599 (873 spares left)
      - 6,938
+   * - `r27 <r27_default_run_name.rst>`_
+     - be9fe92
+     - make signoff from a clean clone with the default run name (no RUN, no --record): SIGNOFF PASS for releases 2.2, 2.2.1 and 2.2.2, power split and idle check of each; release 2.2.2's DEF and GDS byte for byte r26's
+     - +38.5 / +38.5 (sign-off, extracted)
+     - 0
+     - +9.2 at FF
+     - none
+     - 0
+     - 42,599 (873 spares left)
+     - 6,938
